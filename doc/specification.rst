@@ -29,8 +29,11 @@ at the pins and registers are specified in the lupine-sar interface.
      - one
      - 20,000 of its own
 
-The parameter ``CHANNELS`` (channels per port) is 32 by default and may be set from 16 to 48. It is set once,
-after the first synthesis, to the value that brings the partition nearest 22,000 cells. Channel numbers are
+The parameter ``CHANNELS`` (channels per port) was planned at 32 and may lie from 16 to 48. It was set once,
+after the first synthesis, to the value that brings the partition nearest 22,000 cells, which is 16: the
+partition synthesized to 41,456 cells at 16 channels and 47,206 at 32, because its storage (answer buffer,
+egress FIFO, tables) is fixed and only the counters scale. The counts are recorded in the run record on channel
+sizing. Channel numbers are
 6-bit fields everywhere, and a channel number equal to or above ``CHANNELS`` is invalid.
 
 Clocks and modes

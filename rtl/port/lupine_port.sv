@@ -1,5 +1,5 @@
 module lupine_port #(
-  parameter int CHANNELS = 32
+  parameter int CHANNELS = 16
 ) (
   input  logic         core_clk,
   input  logic         line_clk,
