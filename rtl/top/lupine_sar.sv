@@ -271,6 +271,7 @@ module lupine_sar (
   logic [7:0] provision;
   logic [7:0] port_gate_enable;
   logic [7:0] port_active;
+  logic [7:0] port_active_next;
   logic [7:0] port_busy;
   logic [7:0] port_clock;
   logic [7:0] queue_empty;
@@ -397,6 +398,7 @@ module lupine_sar (
     .release_allowed (1'b1),
     .gate_enable     (band_gate_enable),
     .active          (band_active),
+    .active_next     (),
     .busy            ()
   );
 
@@ -419,6 +421,7 @@ module lupine_sar (
     .release_allowed (band_active),
     .gate_enable     (port_gate_enable[0]),
     .active          (port_active[0]),
+    .active_next     (port_active_next[0]),
     .busy            (port_busy[0])
   );
 
@@ -440,6 +443,7 @@ module lupine_sar (
     .release_allowed (band_active),
     .gate_enable     (port_gate_enable[1]),
     .active          (port_active[1]),
+    .active_next     (port_active_next[1]),
     .busy            (port_busy[1])
   );
 
@@ -461,6 +465,7 @@ module lupine_sar (
     .release_allowed (band_active),
     .gate_enable     (port_gate_enable[2]),
     .active          (port_active[2]),
+    .active_next     (port_active_next[2]),
     .busy            (port_busy[2])
   );
 
@@ -482,6 +487,7 @@ module lupine_sar (
     .release_allowed (band_active),
     .gate_enable     (port_gate_enable[3]),
     .active          (port_active[3]),
+    .active_next     (port_active_next[3]),
     .busy            (port_busy[3])
   );
 
@@ -503,6 +509,7 @@ module lupine_sar (
     .release_allowed (band_active),
     .gate_enable     (port_gate_enable[4]),
     .active          (port_active[4]),
+    .active_next     (port_active_next[4]),
     .busy            (port_busy[4])
   );
 
@@ -524,6 +531,7 @@ module lupine_sar (
     .release_allowed (band_active),
     .gate_enable     (port_gate_enable[5]),
     .active          (port_active[5]),
+    .active_next     (port_active_next[5]),
     .busy            (port_busy[5])
   );
 
@@ -545,6 +553,7 @@ module lupine_sar (
     .release_allowed (band_active),
     .gate_enable     (port_gate_enable[6]),
     .active          (port_active[6]),
+    .active_next     (port_active_next[6]),
     .busy            (port_busy[6])
   );
 
@@ -566,6 +575,7 @@ module lupine_sar (
     .release_allowed (band_active),
     .gate_enable     (port_gate_enable[7]),
     .active          (port_active[7]),
+    .active_next     (port_active_next[7]),
     .busy            (port_busy[7])
   );
 
@@ -859,39 +869,118 @@ module lupine_sar (
   assign port_scan_in[4] = port_scan_out[5];
   assign scan_out = port_scan_out[4];
 
-  // fabric control outputs of a port that is not active are held low
-  assign fab_tx0_valid = ftx_valid[0] && port_active[0];
-  assign fab_tx0_first = ftx_first[0] && port_active[0];
-  assign fab_rx0_credit = frx_credit[0] && port_active[0];
-  assign fab_rx0_up = frx_up[0] && port_active[0];
-  assign fab_tx1_valid = ftx_valid[1] && port_active[1];
-  assign fab_tx1_first = ftx_first[1] && port_active[1];
-  assign fab_rx1_credit = frx_credit[1] && port_active[1];
-  assign fab_rx1_up = frx_up[1] && port_active[1];
-  assign fab_tx2_valid = ftx_valid[2] && port_active[2];
-  assign fab_tx2_first = ftx_first[2] && port_active[2];
-  assign fab_rx2_credit = frx_credit[2] && port_active[2];
-  assign fab_rx2_up = frx_up[2] && port_active[2];
-  assign fab_tx3_valid = ftx_valid[3] && port_active[3];
-  assign fab_tx3_first = ftx_first[3] && port_active[3];
-  assign fab_rx3_credit = frx_credit[3] && port_active[3];
-  assign fab_rx3_up = frx_up[3] && port_active[3];
-  assign fab_tx4_valid = ftx_valid[4] && port_active[4];
-  assign fab_tx4_first = ftx_first[4] && port_active[4];
-  assign fab_rx4_credit = frx_credit[4] && port_active[4];
-  assign fab_rx4_up = frx_up[4] && port_active[4];
-  assign fab_tx5_valid = ftx_valid[5] && port_active[5];
-  assign fab_tx5_first = ftx_first[5] && port_active[5];
-  assign fab_rx5_credit = frx_credit[5] && port_active[5];
-  assign fab_rx5_up = frx_up[5] && port_active[5];
-  assign fab_tx6_valid = ftx_valid[6] && port_active[6];
-  assign fab_tx6_first = ftx_first[6] && port_active[6];
-  assign fab_rx6_credit = frx_credit[6] && port_active[6];
-  assign fab_rx6_up = frx_up[6] && port_active[6];
-  assign fab_tx7_valid = ftx_valid[7] && port_active[7];
-  assign fab_tx7_first = ftx_first[7] && port_active[7];
-  assign fab_rx7_credit = frx_credit[7] && port_active[7];
-  assign fab_rx7_up = frx_up[7] && port_active[7];
+  // fabric control outputs, masked by a copy of the port-active bit beside the pins
+  sar_pin_mask u_pin_mask0 (
+    .clk           (core_root),
+    .reset_n       (core_reset_n),
+    .active_next   (port_active_next[0]),
+    .ftx_valid     (ftx_valid[0]),
+    .ftx_first     (ftx_first[0]),
+    .frx_credit    (frx_credit[0]),
+    .frx_up        (frx_up[0]),
+    .fab_tx_valid  (fab_tx0_valid),
+    .fab_tx_first  (fab_tx0_first),
+    .fab_rx_credit (fab_rx0_credit),
+    .fab_rx_up     (fab_rx0_up)
+  );
+
+  sar_pin_mask u_pin_mask1 (
+    .clk           (core_root),
+    .reset_n       (core_reset_n),
+    .active_next   (port_active_next[1]),
+    .ftx_valid     (ftx_valid[1]),
+    .ftx_first     (ftx_first[1]),
+    .frx_credit    (frx_credit[1]),
+    .frx_up        (frx_up[1]),
+    .fab_tx_valid  (fab_tx1_valid),
+    .fab_tx_first  (fab_tx1_first),
+    .fab_rx_credit (fab_rx1_credit),
+    .fab_rx_up     (fab_rx1_up)
+  );
+
+  sar_pin_mask u_pin_mask2 (
+    .clk           (core_root),
+    .reset_n       (core_reset_n),
+    .active_next   (port_active_next[2]),
+    .ftx_valid     (ftx_valid[2]),
+    .ftx_first     (ftx_first[2]),
+    .frx_credit    (frx_credit[2]),
+    .frx_up        (frx_up[2]),
+    .fab_tx_valid  (fab_tx2_valid),
+    .fab_tx_first  (fab_tx2_first),
+    .fab_rx_credit (fab_rx2_credit),
+    .fab_rx_up     (fab_rx2_up)
+  );
+
+  sar_pin_mask u_pin_mask3 (
+    .clk           (core_root),
+    .reset_n       (core_reset_n),
+    .active_next   (port_active_next[3]),
+    .ftx_valid     (ftx_valid[3]),
+    .ftx_first     (ftx_first[3]),
+    .frx_credit    (frx_credit[3]),
+    .frx_up        (frx_up[3]),
+    .fab_tx_valid  (fab_tx3_valid),
+    .fab_tx_first  (fab_tx3_first),
+    .fab_rx_credit (fab_rx3_credit),
+    .fab_rx_up     (fab_rx3_up)
+  );
+
+  sar_pin_mask u_pin_mask4 (
+    .clk           (core_root),
+    .reset_n       (core_reset_n),
+    .active_next   (port_active_next[4]),
+    .ftx_valid     (ftx_valid[4]),
+    .ftx_first     (ftx_first[4]),
+    .frx_credit    (frx_credit[4]),
+    .frx_up        (frx_up[4]),
+    .fab_tx_valid  (fab_tx4_valid),
+    .fab_tx_first  (fab_tx4_first),
+    .fab_rx_credit (fab_rx4_credit),
+    .fab_rx_up     (fab_rx4_up)
+  );
+
+  sar_pin_mask u_pin_mask5 (
+    .clk           (core_root),
+    .reset_n       (core_reset_n),
+    .active_next   (port_active_next[5]),
+    .ftx_valid     (ftx_valid[5]),
+    .ftx_first     (ftx_first[5]),
+    .frx_credit    (frx_credit[5]),
+    .frx_up        (frx_up[5]),
+    .fab_tx_valid  (fab_tx5_valid),
+    .fab_tx_first  (fab_tx5_first),
+    .fab_rx_credit (fab_rx5_credit),
+    .fab_rx_up     (fab_rx5_up)
+  );
+
+  sar_pin_mask u_pin_mask6 (
+    .clk           (core_root),
+    .reset_n       (core_reset_n),
+    .active_next   (port_active_next[6]),
+    .ftx_valid     (ftx_valid[6]),
+    .ftx_first     (ftx_first[6]),
+    .frx_credit    (frx_credit[6]),
+    .frx_up        (frx_up[6]),
+    .fab_tx_valid  (fab_tx6_valid),
+    .fab_tx_first  (fab_tx6_first),
+    .fab_rx_credit (fab_rx6_credit),
+    .fab_rx_up     (fab_rx6_up)
+  );
+
+  sar_pin_mask u_pin_mask7 (
+    .clk           (core_root),
+    .reset_n       (core_reset_n),
+    .active_next   (port_active_next[7]),
+    .ftx_valid     (ftx_valid[7]),
+    .ftx_first     (ftx_first[7]),
+    .frx_credit    (frx_credit[7]),
+    .frx_up        (frx_up[7]),
+    .fab_tx_valid  (fab_tx7_valid),
+    .fab_tx_first  (fab_tx7_first),
+    .fab_rx_credit (fab_rx7_credit),
+    .fab_rx_up     (fab_rx7_up)
+  );
 
   // partitions
   lupine_port u_port0 (

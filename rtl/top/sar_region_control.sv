@@ -9,6 +9,7 @@ module sar_region_control #(
   input  logic release_allowed,
   output logic gate_enable,
   output logic active,
+  output logic active_next,
   output logic busy
 );
 
@@ -65,6 +66,9 @@ module sar_region_control #(
     end
   end
 
+  // copies of active at the port pins load active_next, so they change in the same cycle as active
+  assign active_next = (state == ON);
+
   // gate enable and reset release
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -72,7 +76,7 @@ module sar_region_control #(
       active <= 1'b0;
     end else begin
       gate_enable <= forced_open || (state != OFF);
-      active <= (state == ON);
+      active <= active_next;
     end
   end
 
