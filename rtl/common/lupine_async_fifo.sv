@@ -1,10 +1,7 @@
 module lupine_async_fifo #(
   parameter int WIDTH      = 8,
   parameter int DEPTH_LOG2 = 3
-) (
-  input  logic                  test_enable,
-
-  input  logic                  write_clk,
+) (input  logic                  write_clk,
   input  logic                  write_reset_n,
   input  logic                  write_valid,
   input  logic [WIDTH-1:0]      write_data,
@@ -70,18 +67,12 @@ module lupine_async_fifo #(
 
   // storage rows, each behind its own clock gate
   for (genvar row = 0; row < DEPTH; row++) begin : g_row
-    logic             row_clk;
     logic [WIDTH-1:0] row_data;
 
-    lupine_clk_gate u_row_gate (
-      .clk         (write_clk),
-      .enable      (push && write_pointer[DEPTH_LOG2-1:0] == row),
-      .test_enable (test_enable),
-      .gclk        (row_clk)
-    );
-
-    always_ff @(posedge row_clk) begin
-      row_data <= write_data;
+    always_ff @(posedge write_clk) begin
+      if (push && write_pointer[DEPTH_LOG2-1:0] == row) begin
+        row_data <= write_data;
+      end
     end
 
     assign memory[row] = row_data;

@@ -2,10 +2,7 @@ module csr_channel_counters #(
   parameter int CHANNELS = 32
 ) (
   input  logic        clk,
-  input  logic        rst_n,
-  input  logic        test_enable,
-
-  input  logic        slot_event_valid,
+  input  logic        rst_n,input  logic        slot_event_valid,
   input  logic        slot_event_kind,
   input  logic [5:0]  slot_event_channel,
   input  logic        burst_event_valid,
@@ -137,7 +134,6 @@ module csr_channel_counters #(
         .WIDTH (32)
       ) u_count (
         .clk         (clk),
-        .test_enable (test_enable),
         .enable      (!rst_n || (update_write && update_kind == 2'(kind) && update_channel == 6'(channel))),
         .d           (rst_n ? incremented : 32'd0),
         .q           (count[kind][channel])

@@ -1,9 +1,6 @@
 module egress_calendar (
   input  logic       clk,
-  input  logic       rst_n,
-  input  logic       test_enable,
-
-  input  logic       playout_next,
+  input  logic       rst_n,input  logic       playout_next,
   input  logic       playout_read,
   input  logic [6:0] playout_index,
   output logic       entry_active,
@@ -31,7 +28,6 @@ module egress_calendar (
       .WIDTH (7)
     ) u_word (
       .clk         (clk),
-      .test_enable (test_enable),
       .enable      (!rst_n || (configuration_write && configuration_index == 7'(phase))),
       .d           (rst_n ? configuration_wdata : 7'd0),
       .q           (word[phase])

@@ -1,9 +1,6 @@
 module egress_entries (
   input  logic        clk,
-  input  logic        rst_n,
-  input  logic        test_enable,
-
-  input  logic        claim_valid,
+  input  logic        rst_n,input  logic        claim_valid,
   input  logic [4:0]  claim_entry,
   input  logic [10:0] claim_tag,
   input  logic [1:0]  claim_phase,
@@ -70,7 +67,6 @@ module egress_entries (
       .WIDTH (13)
     ) u_label (
       .clk         (clk),
-      .test_enable (test_enable),
       .enable      (claimed),
       .d           ({claim_tag, claim_phase}),
       .q           (label[entry])

@@ -2,9 +2,7 @@ module egress_pacing #(
   parameter int CHANNELS = 32
 ) (
   input  logic       clk,
-  input  logic       rst_n,
-  input  logic       test_enable,
-  input  logic [1:0] slot_phase,
+  input  logic       rst_n,input  logic [1:0] slot_phase,
 
   input  logic       pace_valid,
   input  logic [5:0] pace_channel,
@@ -126,7 +124,6 @@ module egress_pacing #(
       .WIDTH (10)
     ) u_weight (
       .clk         (clk),
-      .test_enable (test_enable),
       .enable      (!rst_n || (weight_write && weight_index == 6'(channel))),
       .d           (rst_n ? weight_wdata : 10'd0),
       .q           (weight[channel])
@@ -136,7 +133,6 @@ module egress_pacing #(
       .WIDTH (13)
     ) u_credit (
       .clk         (clk),
-      .test_enable (test_enable),
       .enable      (!rst_n || (write_valid && write_channel == 6'(channel))),
       .d           (rst_n ? write_value : 13'd0),
       .q           (credit[channel])

@@ -1,9 +1,6 @@
 module egress_playout (
   input  logic         clk,
-  input  logic         rst_n,
-  input  logic         test_enable,
-
-  input  logic [15:0]  slot_count,
+  input  logic         rst_n,input  logic [15:0]  slot_count,
   input  logic [1:0]   slot_phase,
   input  logic         slot_aligned,
   input  logic [5:0]   slot_delay,
@@ -255,7 +252,6 @@ module egress_playout (
       .WIDTH (128)
     ) u_word (
       .clk         (clk),
-      .test_enable (test_enable),
       .enable      (return_valid[READ_LATENCY-1] && return_pos[READ_LATENCY-1] == 2'(position)),
       .d           (rd_data),
       .q           (position_data[position])

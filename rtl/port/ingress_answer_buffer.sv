@@ -1,9 +1,6 @@
 module ingress_answer_buffer #(
   parameter int ROWS_LOG2 = 4
-) (
-  input  logic                 test_enable,
-
-  input  logic                 line_clk,
+) (input  logic                 line_clk,
   input  logic                 line_clear_n,
   input  logic                 beat_write,
   input  logic [ROWS_LOG2-1:0] beat_row,
@@ -89,18 +86,12 @@ module ingress_answer_buffer #(
 
   // beat storage, each row and beat behind its own clock gate
   for (genvar slot = 0; slot < ROWS * 4; slot++) begin : g_beat
-    logic         beat_clk;
     logic [127:0] beat_value;
 
-    lupine_clk_gate u_beat_gate (
-      .clk         (line_clk),
-      .enable      (beat_write && {beat_row, beat_index} == slot),
-      .test_enable (test_enable),
-      .gclk        (beat_clk)
-    );
-
-    always_ff @(posedge beat_clk) begin
-      beat_value <= beat_data;
+    always_ff @(posedge line_clk) begin
+      if (beat_write && {beat_row, beat_index} == slot) begin
+        beat_value <= beat_data;
+      end
     end
 
     assign beats[slot] = beat_value;

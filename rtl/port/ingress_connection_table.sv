@@ -1,9 +1,6 @@
 module ingress_connection_table (
   input  logic        clk,
-  input  logic        reset_n,
-  input  logic        test_enable,
-
-  input  logic        conn_write,
+  input  logic        reset_n,input  logic        conn_write,
   input  logic [6:0]  conn_index,
   input  logic [13:0] conn_wdata,
   output logic [13:0] conn_rdata,
@@ -18,19 +15,13 @@ module ingress_connection_table (
 
   // rows, each behind its own clock gate, all open in reset to clear the active bits
   for (genvar row = 0; row < 128; row++) begin : g_row
-    logic        row_clk;
     logic [13:0] row_data;
 
-    lupine_clk_gate u_row_gate (
-      .clk         (clk),
-      .enable      (!reset_n || (conn_write && conn_index == row)),
-      .test_enable (test_enable),
-      .gclk        (row_clk)
-    );
-
-    always_ff @(posedge row_clk) begin
-      row_data[13]   <= reset_n & conn_wdata[13];
-      row_data[12:0] <= conn_wdata[12:0];
+    always_ff @(posedge clk) begin
+      if (!reset_n || (conn_write && conn_index == row)) begin
+        row_data[13]   <= reset_n & conn_wdata[13];
+        row_data[12:0] <= conn_wdata[12:0];
+      end
     end
 
     assign entries[row] = row_data;

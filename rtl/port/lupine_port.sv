@@ -138,7 +138,6 @@ module lupine_port #(
     .core_rst_n            (core_rst_n),
     .line_clk              (line_root_clk),
     .line_reset_n          (line_reset_n),
-    .scan_en               (scan_en),
     .slot_count            (slot_count),
     .slot_phase            (slot_phase),
     .slot_aligned          (slot_aligned),
@@ -182,7 +181,6 @@ module lupine_port #(
     .core_rst_n          (core_rst_n),
     .line_clk            (line_root_clk),
     .line_reset_n        (line_reset_n),
-    .test_enable         (scan_en),
     .slot_count          (slot_count),
     .slot_phase          (slot_phase),
     .slot_aligned        (slot_aligned),
@@ -239,7 +237,6 @@ module lupine_port #(
   ) u_csr (
     .clk                   (core_clk),
     .rst_n                 (core_rst_n),
-    .test_enable           (scan_en),
     .csr_valid             (csr_valid),
     .csr_write             (csr_write),
     .csr_addr              (csr_addr),

@@ -2,10 +2,7 @@ module port_csr #(
   parameter int CHANNELS = 32
 ) (
   input  logic        clk,
-  input  logic        rst_n,
-  input  logic        test_enable,
-
-  input  logic        csr_valid,
+  input  logic        rst_n,input  logic        csr_valid,
   input  logic        csr_write,
   input  logic [11:0] csr_addr,
   input  logic [31:0] csr_wdata,
@@ -163,7 +160,6 @@ module port_csr #(
   ) u_transmit_counters (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .test_enable         (test_enable),
     .slot_event_valid    (launch_event_q),
     .slot_event_kind     (launch_idle_q),
     .slot_event_channel  (launch_channel_q),
@@ -181,7 +177,6 @@ module port_csr #(
   ) u_receive_counters (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .test_enable         (test_enable),
     .slot_event_valid    (played_event_q | ais_event_q),
     .slot_event_kind     (ais_event_q),
     .slot_event_channel  (played_channel_q),

@@ -6,10 +6,7 @@ module port_egress #(
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         line_clk,
-  input  logic         line_reset_n,
-  input  logic         test_enable,
-
-  input  logic [15:0]  slot_count,
+  input  logic         line_reset_n,input  logic [15:0]  slot_count,
   input  logic [1:0]   slot_phase,
   input  logic         slot_aligned,
   input  logic [5:0]   slot_delay,
@@ -118,7 +115,6 @@ module port_egress #(
   egress_entries u_entries (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
-    .test_enable     (test_enable),
     .claim_valid     (claim_valid),
     .claim_entry     (claim_entry),
     .claim_tag       (claim_tag),
@@ -213,7 +209,6 @@ module port_egress #(
   egress_playout u_playout (
     .clk                   (core_clk),
     .rst_n                 (core_rst_n),
-    .test_enable           (test_enable),
     .slot_count            (slot_count_q),
     .slot_phase            (slot_phase_q),
     .slot_aligned          (slot_aligned_q),
@@ -260,7 +255,6 @@ module port_egress #(
   egress_calendar u_calendar (
     .clk                     (core_clk),
     .rst_n                   (core_rst_n),
-    .test_enable             (test_enable),
     .playout_next            (calendar_lookup_next),
     .playout_read            (calendar_lookup),
     .playout_index           (calendar_lookup_index),
@@ -285,7 +279,6 @@ module port_egress #(
   ) u_pacing (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
-    .test_enable  (test_enable),
     .slot_phase   (slot_phase_q),
     .pace_valid   (pace_valid),
     .pace_channel (pace_channel),
@@ -336,7 +329,6 @@ module port_egress #(
     .WIDTH      (521),
     .DEPTH_LOG2 (3)
   ) u_fifo (
-    .test_enable   (test_enable),
     .write_clk     (core_clk),
     .write_reset_n (fifo_core_clear_n),
     .write_valid   (push_valid),

@@ -8,7 +8,6 @@ module port_ingress #(
   input  logic         core_rst_n,
   input  logic         line_clk,
   input  logic         line_reset_n,
-  input  logic         scan_en,
 
   input  logic [15:0]  slot_count,
   input  logic [1:0]   slot_phase,
@@ -125,7 +124,6 @@ module port_ingress #(
   ingress_connection_table u_table (
     .clk          (core_clk),
     .reset_n      (core_rst_n),
-    .test_enable  (scan_en),
     .conn_write   (conn_write),
     .conn_index   (conn_index),
     .conn_wdata   (conn_wdata),
@@ -206,7 +204,6 @@ module port_ingress #(
     .WIDTH      (6),
     .DEPTH_LOG2 (REQUEST_DEPTH_LOG2)
   ) u_requests (
-    .test_enable   (scan_en),
     .write_clk     (core_clk),
     .write_reset_n (core_clear_n),
     .write_valid   (request_push),
@@ -225,7 +222,6 @@ module port_ingress #(
   ingress_answer_buffer #(
     .ROWS_LOG2 (ROWS_LOG2)
   ) u_answers (
-    .test_enable     (scan_en),
     .line_clk        (line_clk),
     .line_clear_n    (line_clear_n),
     .beat_write      (beat_write),

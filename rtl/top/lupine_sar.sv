@@ -699,7 +699,6 @@ module lupine_sar (
     ) u_write_queue (
       .clk         (band_clock),
       .reset_n     (band_active),
-      .test_enable (scan_en),
       .port_active (port_active[port]),
       .wr_valid    (wr_valid[port]),
       .wr_pos      (wr_pos[port]),

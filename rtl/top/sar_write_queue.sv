@@ -3,9 +3,7 @@ module sar_write_queue #(
   parameter int DEPTH = 8
 ) (
   input  logic         clk,
-  input  logic         reset_n,
-  input  logic         test_enable,
-  input  logic         port_active,
+  input  logic         reset_n,input  logic         port_active,
   input  logic         wr_valid,
   input  logic [1:0]   wr_pos,
   input  logic [4:0]   wr_entry,
@@ -29,7 +27,6 @@ module sar_write_queue #(
 
   logic [STORE-1:0][134:0] store;
   logic [STORE-1:0]        store_enable;
-  logic [STORE-1:0]        store_clock;
   logic [STORE-1:0]        read_select;
 
   // one-hot pointers and count
@@ -99,15 +96,10 @@ module sar_write_queue #(
 
     assign store_enable[index] = receive_valid && !store_full && write_pointer[index];
 
-    lupine_clk_gate u_store_gate (
-      .clk         (clk),
-      .enable      (store_enable[index]),
-      .test_enable (test_enable),
-      .gclk        (store_clock[index])
-    );
-
-    always_ff @(posedge store_clock[index]) begin
-      word <= receive_word;
+    always_ff @(posedge clk) begin
+      if (store_enable[index]) begin
+        word <= receive_word;
+      end
     end
 
     assign store[index] = word;
