@@ -1,0 +1,76 @@
+# core clock, root of the trunk to the nine regional gates
+create_clock -name core_clk -period 888.9 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# configuration clock at half the core rate from the same source, rising edges aligned, so timed with core_clk
+create_clock -name cfg_clk -period 1777.8 [get_ports cfg_clk]
+set_clock_uncertainty -setup 53 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
+
+# line clocks, one from each port's framer, each reaching only its own partition
+foreach port {0 1 2 3 4 5 6 7} {
+  create_clock -name line_clk$port -period 1221.4 [get_ports line_clk$port]
+  set_clock_uncertainty -setup 37 [get_clocks line_clk$port]
+  set_clock_uncertainty -hold 8 [get_clocks line_clk$port]
+}
+
+# functional mode, with the core and configuration roots on their own clocks and scan shift off
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the register file macro has a typical view only, so it is derated by 10%
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set cfg [at_mean_arrival cfg_clk]
+
+# AXI4-Lite slave
+set axi_inputs [get_ports -filter "direction == input" axi_*]
+set axi_outputs [get_ports -filter "direction == output" axi_*]
+set_input_delay {*}$cfg -max 710 $axi_inputs
+set_input_delay {*}$cfg -min 0 $axi_inputs
+set_output_delay {*}$cfg -max 710 $axi_outputs
+set_output_delay {*}$cfg -min 0 $axi_outputs
+
+# fabric links and frame sync
+set fabric_inputs [get_ports -filter "direction == input" fab_*]
+set fabric_outputs [get_ports -filter "direction == output" fab_*]
+set_input_delay {*}$core -max 445 $fabric_inputs
+set_input_delay {*}$core -min 0 $fabric_inputs
+set_output_delay {*}$core -max 445 $fabric_outputs
+set_output_delay {*}$core -min 0 $fabric_outputs
+
+# framer buses, each on its port's line clock
+foreach port {0 1 2 3 4 5 6 7} {
+  set line [at_mean_arrival line_clk$port]
+  set framer_inputs [get_ports -filter "direction == input" lrx${port}_*]
+  set framer_outputs [get_ports "lrx${port}_req lrx${port}_req_chan[*] lrx${port}_flush ltx${port}_*"]
+  set_input_delay {*}$line -max 550 $framer_inputs
+  set_input_delay {*}$line -min 0 $framer_inputs
+  set_output_delay {*}$line -max 490 $framer_outputs
+  set_output_delay {*}$line -min 0 $framer_outputs
+}
+
+# scan chains enter and leave on the west edge, and carry nothing while scan_en is 0
+set_input_delay {*}$core -max 445 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 445 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# The raw resets are asynchronous at the pins. Each reaches only the first stage of its synchronizer, here or in its
+# partition, so one period of that synchronizer's clock bounds it and hold is not checked.
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 1777.8 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_max_delay 1221.4 -ignore_clock_latency -from [get_ports line_rst_n*]
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n line_rst_n*}]
