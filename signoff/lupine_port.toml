@@ -1,0 +1,107 @@
+include = "signoff/lupine_port.limits.toml"
+design = "designs/lupine_port.json"
+
+[files]
+synth = "build/syn/lupine_port/lupine_port.v"
+def = "build/pnr/lupine_port/final.def"
+gds = "build/pnr/lupine_port/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lupine_port/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lupine_port/shift.sdc"]
+
+# The partition's budgets count from the mean clock arrival. They are the top's pin budgets with 30 ps added for its
+# port buffer and the wire to the partition's edge, 500 ps of the core period for the top's side of each band path,
+# and 300 ps for the reset, whose driver stands beside the partition's regional gate.
+[[timing.port]]
+name = ["lrx*", "ltx*"]
+modes = ["func"]
+input_ns = [0.0, 0.580]
+output_ns = [0.0, 0.520]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["ftx*", "frx*"]
+modes = ["func"]
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["wr_*", "rd_*", "csr_*", "slot_*", "scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# the top's register file, which the partition's bench simulates around it
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]",
+         "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]",
+         "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]"]
+reason = "no writable register of the partition uses bits 14 to 30, and bit 31 is the active bit of the table entries"
+
+[[crossing]]
+scheme = "other"
+from = ["u_*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "each chain's last flop drives its scan output, which nothing reads while scan_en is 0"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_requests.write_gray", "u_ingress.u_requests.read_gray", "u_ingress.u_answers.write_gray",
+        "u_ingress.u_answers.free_gray", "u_egress.u_fifo.write_gray", "u_egress.u_fifo.read_gray", "u_ingress.u_line.error_gray",
+        "u_ingress.u_line.lrx_flush", "u_ingress.u_reset_bridge.clear_a_n", "u_ingress.u_reset_bridge.clear_b_n",
+        "u_ingress.u_reset_bridge.u_hold_a.hold", "u_ingress.u_reset_bridge.u_hold_b.hold", "u_egress.u_reset_bridge.clear_a_n",
+        "u_egress.u_reset_bridge.clear_b_n", "u_egress.u_reset_bridge.u_hold_a.hold", "u_egress.u_reset_bridge.u_hold_b.hold"]
+reason = "Gray-coded FIFO pointers and error count, the flush level and the reset handshake levels, each into two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["line_rst_n"]
+reason = "the raw line reset reaches only its synchronizer on the line clock root"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.u_requests.g_row[*].row_data", "u_ingress.u_answers.row_empty", "u_ingress.u_answers.g_beat[*].beat_value",
+        "u_egress.u_fifo.g_row[*].row_data"]
+reason = "FIFO words, read only behind the synchronized write pointer of their own FIFO"
