@@ -18,8 +18,8 @@ flow_lib := $(filter-out flow/lib/image.tcl,$(wildcard flow/lib/*.tcl))
 run_pnr = mkdir -p $(@D)/reports $(@D)/logs && \
 	DESIGN_NAME=$(notdir $(@D)) RESULTS_DIR=$(@D) REPORTS_DIR=$(@D)/reports PLATFORM_DIR=$(PLATFORM_DIR) \
 	NUM_CORES=$(PNR_THREADS) SDC_FILE=$(abspath $(SDC)) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
-	ADDITIONAL_LEFS="$(abspath $(LEFS))" ADDITIONAL_LIBS="$(abspath $(LIBS))" \
-	$(PNR) -no_init -exit -threads $(PNR_THREADS) -log $(@D)/logs/$(basename $(notdir $<)).log $<
+	ADDITIONAL_LEFS="$(abspath $(LEFS))" ADDITIONAL_LIBS="$(abspath $(LIBS))" $(STAGE_ENV) \
+	$(PNR) -no_init -exit -threads $(PNR_THREADS) -log $(@D)/logs/$(basename $(notdir $<))$(LOG_SUFFIX).log $<
 
 $(port_dir)/%: NETLIST = $(PORT_NETLIST)
 $(port_dir)/%: SDC = $(PORT_SDC)
@@ -36,8 +36,20 @@ $(port_dir)/3_global.odb: flow/lupine_port/global.tcl $(port_dir)/2_power.odb
 	$(run_pnr)
 $(port_dir)/4_scan.odb: flow/lupine_port/scan.tcl $(port_dir)/3_global.odb
 	$(run_pnr)
-$(port_dir)/5_place.odb $(port_dir)/lupine_port.lef $(port_dir)/lupine_port_slow.lib &: flow/lupine_port/place.tcl $(port_dir)/4_scan.odb
+$(port_dir)/5_place.odb: flow/lupine_port/place.tcl $(port_dir)/4_scan.odb
 	$(run_pnr)
+
+# the top's views of the partition, a corner a session, from the placed database
+PORT_VIEWS_ALL := $(port_dir)/lupine_port.lef $(foreach corner,slow typical fast,$(port_dir)/lupine_port_$(corner).lib)
+$(port_dir)/lupine_port_slow.lib $(port_dir)/lupine_port.lef &: flow/lupine_port/views.tcl $(port_dir)/5_place.odb $(PORT_SDC)
+	$(run_pnr)
+$(port_dir)/lupine_port_%.lib: flow/lupine_port/views.tcl $(port_dir)/5_place.odb $(PORT_SDC)
+	$(run_pnr)
+$(port_dir)/lupine_port_slow.lib $(port_dir)/lupine_port.lef: private VIEW_CORNER = slow
+$(port_dir)/lupine_port_typical.lib: private VIEW_CORNER = typical
+$(port_dir)/lupine_port_fast.lib: private VIEW_CORNER = fast
+$(PORT_VIEWS_ALL): private STAGE_ENV = VIEW_CORNER=$(VIEW_CORNER)
+$(PORT_VIEWS_ALL): private LOG_SUFFIX = _$(VIEW_CORNER)
 
 $(sar_dir)/1_floorplan.odb: flow/lupine_sar/floorplan.tcl flow/lupine_sar/setup.tcl $(flow_lib) $(SAR_NETLIST) $(SAR_SDC) \
 		$(port_dir)/lupine_port.lef $(port_dir)/lupine_port_slow.lib
@@ -57,7 +69,7 @@ $(sar_dir)/5_place.odb: flow/lupine_sar/place.tcl $(sar_dir)/4_scan.odb
 		$*_place.def $@ "$(abspath $(LEFS))" | PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 .PHONY: place-port place-sar check-placed-port check-placed-sar
-place-port: $(port_dir)/5_place.odb $(port_dir)/5_place.png
+place-port: $(port_dir)/5_place.odb $(port_dir)/5_place.png $(PORT_VIEWS_ALL)
 place-sar: $(sar_dir)/5_place.odb $(sar_dir)/5_place.png
 
 check-placed-port: $(port_dir)/5_place.odb

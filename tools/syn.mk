@@ -75,7 +75,7 @@ eqcheck-port: $(SYN_PORT_NETLIST) $(EQ_PORT_NETLIST)
 	  --findings $(EQ_PORT_DIR)/reference/findings.txt -o $(EQ_PORT_DIR)/reference/lupine_port.v $(SYN_PORT_FILES) \
 	  > $(EQ_PORT_DIR)/reference.log 2>&1 || (tail -20 $(EQ_PORT_DIR)/reference.log; exit 1)
 	tclsh tools/eqcheck/drop_port.tcl $(EQ_PORT_NETLIST) lupine_port scan_out $(EQ_PORT_DIR)/netlist/lupine_port.v
-	cp -r $(SYN_PORT_DIR)/stages $(EQ_PORT_DIR)/stages
+	cp -r $(SYN_PORT_DIR)/hints $(EQ_PORT_DIR)/hints
 	sed -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(CHECK_LIBS))|" -e 's|@WALL@|$(EQ_WALL_S)|' \
 	  -e "s|@X@|$$(grep -qE '^(x|undriven|full_case|parallel_case)\b' $(EQ_PORT_DIR)/reference/findings.txt && echo dont_care || echo free)|" \
 	  tools/eqcheck/lupine_port.job > $(EQ_PORT_DIR)/job.yaml

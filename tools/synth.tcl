@@ -40,9 +40,15 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# storage enables become clock gates, each driving up to 16 registers without a tree of its own
+set_clock_gating -cells ICGx1_ASAP7_75t_R -max_bits 16
+
 synthesize -stages $out/stages
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_estimate -path_count 4 > $out/estimate.txt
 write_register_record $out/registers.tsv
 write_netlist $out/$top.v
+
+# the equivalence check reads the gates as enables by these hints, which include the stages
+write_hints $out/hints
