@@ -59,5 +59,5 @@ bench-port:
 bench-sar:
 	$(SIGNOFF) run signoff/lupine_sar.toml --only lock,design,bench
 
-# the landing check, one step after another, which .ci/run runs in four lanes side by side
-ci: bench-port bench-sar place-port eqcheck-port check-placed-port early-port early-sar
+# the landing check, one step after another, which .ci/run runs in lanes side by side
+ci: bench-port bench-sar place-port synth-sar eqcheck-port check-placed-port early-port early-sar

@@ -537,6 +537,13 @@ if {[llength $all_lengths]} {
 }
 
 # scan_en reaches every scan flop and clock gate through buffers
+set gates 0
+foreach inst $cells {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    incr gates
+  }
+}
+set gate_enables 0
 set enable_loads 0
 set enable_buffers 0
 set enable_fanout 0
@@ -556,14 +563,20 @@ while {[llength $pending]} {
       lappend pending [[[$iterm getInst] findITerm Y] getNet]
     } elseif {[[$iterm getMTerm] getName] == "SE"} {
       incr enable_loads
+      if {[string match ICG* $master]} {
+        incr gate_enables
+      }
     }
   }
   set enable_fanout [expr {max($enable_fanout, $fanout)}]
 }
-if {$enable_loads < $scan_total || $enable_buffers == 0} {
+if {$gate_enables != $gates} {
+  fail "scan: scan_en reaches the test enable of $gate_enables of $gates clock gates"
+}
+if {$enable_loads < $scan_total + $gates || $enable_buffers == 0} {
   fail "scan: scan_en reaches $enable_loads scan enables through $enable_buffers buffers"
 } else {
-  pass "scan: scan_en reaches $enable_loads scan enables through $enable_buffers buffers, fanout $enable_fanout at most"
+  pass "scan: scan_en reaches $enable_loads scan enables, those of all $gates clock gates among them, through $enable_buffers buffers, fanout $enable_fanout at most"
 }
 
 # routing layers of the flow's settings, supply layers of the grid

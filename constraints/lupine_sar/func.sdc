@@ -68,6 +68,21 @@ set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 445 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
+# A scan output shows the last register of its chain, which runs from the far partition across the band to this
+# edge. Nothing samples it while scan_en holds the chains in functional mode, so only its hold is checked here, and
+# shift mode times it whole.
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
+# The core and line clocks are asynchronous. At this level they meet only where a scan chain passes between a
+# partition's line clock registers and the lockup latches, registers and scan pins on the core clock. These are shift
+# paths, which scan_en holds still in functional mode, so one core period bounds them and hold is not checked.
+foreach port {0 1 2 3 4 5 6 7} {
+  set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks line_clk$port]
+  set_max_delay 888.9 -ignore_clock_latency -from [get_clocks line_clk$port] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks line_clk$port]
+  set_false_path -hold -from [get_clocks line_clk$port] -to [get_clocks core_clk]
+}
+
 # The raw resets are asynchronous at the pins. Each reaches only the first stage of its synchronizer, here or in its
 # partition, so one period of that synchronizer's clock bounds it and hold is not checked.
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports core_rst_n]

@@ -7,14 +7,16 @@ proc read_kit_lef {thresholds} {
   }
 }
 
-# slow corner only until the clock tree
-proc read_kit {thresholds} {
+# slow corner until the clock tree, and one corner a session for the partition's views
+proc read_kit {thresholds {corner slow}} {
   set platform $::env(PLATFORM_DIR)
+  set process [dict get {slow SS typical TT fast FF} $corner]
   read_kit_lef $thresholds
   suppress_message STA 1212
   foreach threshold $thresholds {
     foreach family {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${threshold}_SS_nldm_*]
+      # the kit has two fast SIMPLE libraries; the older one matches the other families
+      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${threshold}_${process}_nldm_*]] 0]
     }
   }
 }

@@ -22,6 +22,30 @@ proc swap_scan_flops {enable_port} {
     incr swapped
   }
   puts "scan: $swapped flops swapped to their scan twins"
+
+  # synthesis ties the test enable of its own gates low, and in shift they must pass every edge
+  set opened 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net != "NULL" && $net == $enable} {
+      continue
+    }
+    set driver [expr {$net == "NULL" ? "" : [net_driver $net]}]
+    if {$net != "NULL" && ($driver == "" || ![string match TIE* [[[$driver getInst] getMaster] getName]])} {
+      error "scan: the test enable of clock gate [$inst getName] is driven by logic"
+    }
+    $test_enable disconnect
+    if {$net != "NULL"} {
+      remove_unloaded $net
+    }
+    $test_enable connect $enable
+    incr opened
+  }
+  puts "scan: $opened clock gates take their test enable from $enable_port"
 }
 
 proc scan_flops {} {
@@ -299,6 +323,15 @@ proc lock_block_chains {input_pattern clock_pin} {
   return $count
 }
 
+proc compare_trees {first second} {
+  set first_inner [string match */* $first]
+  set second_inner [string match */* $second]
+  if {$first_inner != $second_inner} {
+    return [expr {$first_inner - $second_inner}]
+  }
+  return [string compare $first $second]
+}
+
 # each chain keeps to one clock tree; every tree gets a chain, then the longest chains are split until all are used
 proc stitch_scan_chains {count report} {
   set trees [dict create]
@@ -308,8 +341,11 @@ proc stitch_scan_chains {count report} {
   if {[dict size $trees] > $count} {
     error "[dict size $trees] clock trees need more than $count chains"
   }
+  # trees from a port first, then by name, so that the partition's line clock chains take the highest indices and
+  # the top's configuration clock chain the lowest, where it meets a core clock chain of the partitions
+  set order [lsort -command compare_trees [dict keys $trees]]
   set chains [dict create]
-  foreach tree [dict keys $trees] {
+  foreach tree $order {
     dict set chains $tree 1
   }
   for {set used [dict size $trees]} {$used < $count} {incr used} {
@@ -328,7 +364,7 @@ proc stitch_scan_chains {count report} {
   # chains of one tree take strips of equal count from west to east
   set file [open $report w]
   set index 0
-  foreach tree [dict keys $trees] {
+  foreach tree $order {
     set points {}
     foreach inst [dict get $trees $tree] {
       lappend points [list [lindex [$inst getLocation] 0] $inst]

@@ -1,5 +1,5 @@
 proc apply_constraints {} {
-  read_sdc $::env(SDC_FILE)
+  read_constraints $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
 
   # DFFHQx4 has no scan twin, and scan, gate and latch cells go in only by the flow's own steps

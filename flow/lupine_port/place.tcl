@@ -7,15 +7,21 @@ set_global_routing_layer_adjustment M2-M6 0.25
 # the chains, lockups and scan_en pull cells a little; the placer moves them in place
 global_placement -incremental -timing_driven -routability_driven -density 0.65 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
+
+# a buffer at each port that switches, beside its pin
+buffer_ports
 repair_design
 repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# repair cells join the grid, then the stage checks
+global_connect
+check_supplies
+check_macros
+check_constrained $::env(REPORTS_DIR)/5_place.constraints
+
 report_stage_timing 5_place
 save_stage 5_place
 
-# abstract and slow timing view for the top's first placement
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/lupine_port.lef
-write_timing_model -library_name lupine_port_slow $::env(RESULTS_DIR)/lupine_port_slow.lib

@@ -17,7 +17,6 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 pdngen
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_supplies
 
 save_stage 2_power

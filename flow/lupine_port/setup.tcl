@@ -3,4 +3,8 @@ foreach library [glob [file join [file dirname [info script]] .. lib *.tcl]] {
 }
 
 set_thread_count $::env(NUM_CORES)
-read_kit {RVT LVT SLVT}
+if {[info exists ::env(VIEW_CORNER)]} {
+  read_kit {RVT LVT SLVT} $::env(VIEW_CORNER)
+} else {
+  read_kit {RVT LVT SLVT}
+}

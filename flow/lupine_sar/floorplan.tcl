@@ -120,6 +120,8 @@ place_edge_pins west [expr {$middle - 0.05}] [expr {$middle + 0.05}] core_clk
 place_edge_pins west [expr {$middle + 0.5}] [expr {$band_y + $band - 1}] \
   [ports_in_order {cfg_clk scan_clk core_rst_n cfg_rst_n fab_sync scan_mode scan_en scan_in* scan_out*}]
 
+check_macros
+
 # rows end at the halos; the channels keep none
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -row_min_width 14
 

@@ -11,6 +11,12 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# repair cells join the grid, then the stage checks
+global_connect
+check_supplies
+check_macros
+check_constrained $::env(REPORTS_DIR)/5_place.constraints
+
 report_stage_timing 5_place
 
 # crossbar and read path: partitions' write pins, bank macros in and out, partitions' read data pins

@@ -37,7 +37,6 @@ pdngen
 # the platform gives M8 and M9 no resistance; values of the extraction rules
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_supplies
 
 save_stage 2_power
