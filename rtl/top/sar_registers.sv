@@ -47,7 +47,7 @@ module sar_registers #(
 
   // D moves only with every port removed and idle
   assign delay_locked = (|provision) || (|port_busy) || (|port_active);
-  assign delay_illegal = (wdata < 32'(DELAY_MIN)) || (wdata > 32'(DELAY_MAX));
+  assign delay_illegal = (wdata[5:0] < DELAY_MIN) || (wdata[5:0] > DELAY_MAX);
 
   always_comb begin
     rdata = '0;
