@@ -1,0 +1,411 @@
+package lupine_bench_pkg;
+
+  import lupine_model_pkg::*;
+
+  localparam int FRAMER_CAPACITY = 64;
+  localparam int RATE_ONE = 1 << 24;
+
+  // chunks per line cycle, in units of 2^-24
+  localparam int RATE_ODU4 = RATE_ONE / 4;
+  localparam int RATE_ODU2 = 401725;
+
+  localparam longint CORE_PERIOD_FS = 888900;
+  localparam longint LINE_PERIOD_FS = 1221400;
+
+  typedef struct {
+    bit [63:0] header;
+    bit [511:0] data;
+    longint ready;
+    int source;
+    bit credit_void;
+    int start_phase;
+    int pause[4];
+    int beats;
+    bit first_flag;
+  } fabric_cell_t;
+
+  class lupine_environment;
+    lupine_model model;
+    string test;
+    int unsigned random_state;
+    int errors;
+    int error_limit;
+    bit finished;
+
+    longint core_cycle;
+    longint line_cycle[PORT_COUNT];
+
+    // framer control
+    int framer_channels[PORT_COUNT][$];
+    int framer_rate[PORT_COUNT][CHANNEL_LIMIT];
+    int framer_latency_min[PORT_COUNT];
+    int framer_latency_max[PORT_COUNT];
+    bit framer_combine[PORT_COUNT];
+    bit framer_offer_off[PORT_COUNT];
+    bit framer_running[PORT_COUNT];
+    int framer_flush_reaction[PORT_COUNT];
+    int framer_flush_ack_delay[PORT_COUNT];
+    bit framer_overflow_allowed[PORT_COUNT];
+
+    // framer record
+    int framer_sent[PORT_COUNT][CHANNEL_LIMIT];
+    int framer_empties[PORT_COUNT][CHANNEL_LIMIT];
+    int framer_requests[PORT_COUNT];
+    int framer_flushes[PORT_COUNT];
+    int framer_backlog_peak[PORT_COUNT];
+    int framer_dropped[PORT_COUNT];
+    int framer_outstanding_peak[PORT_COUNT];
+
+    // line reset pins, as the bench drives them
+    bit line_reset_held[PORT_COUNT];
+    bit core_reset_held;
+    bit cfg_reset_held;
+
+    // fabric control
+    bit tx_up[PORT_COUNT];
+    int fabric_latency;
+    int fabric_skew;
+    bit source_failed[PORT_COUNT];
+    int corrupt_next[PORT_COUNT];
+    int duplicate_next[PORT_COUNT];
+    bit receive_paused[PORT_COUNT];
+    bit send_while_down[PORT_COUNT];
+    int extra_credits[PORT_COUNT];
+    bit transmit_cut_allowed[PORT_COUNT];
+    int framer_stray_empty[PORT_COUNT];
+    bit framer_spray[PORT_COUNT];
+    int discarded_down[PORT_COUNT];
+
+    // fabric record
+    int occupancy[PORT_COUNT];
+    int pending_credits[PORT_COUNT];
+    fabric_cell_t route[PORT_COUNT][$];
+    int receive_credits[PORT_COUNT];
+    bit receive_up[PORT_COUNT];
+    longint cells_sent[PORT_COUNT];
+    longint credits_returned[PORT_COUNT];
+    longint launches[PORT_COUNT];
+    longint data_launches[PORT_COUNT];
+    int unrouted[PORT_COUNT];
+    int wrq_overflow_expected[PORT_COUNT];
+    bit wrq_overflow_free[PORT_COUNT];
+    int wrq_overflow_read[PORT_COUNT];
+    bit stale_allowed[PORT_COUNT];
+    int stale_chunks[PORT_COUNT];
+    int trace_port;
+
+    // checking windows after a disturbance
+    longint ingress_gap_until[PORT_COUNT];
+    bit egress_resync[PORT_COUNT];
+    longint egress_settle[PORT_COUNT];
+    longint egress_quiet_until[PORT_COUNT];
+    bit port_reset_held[PORT_COUNT];
+    longint launch_quiet_until[PORT_COUNT];
+    int ais_chunks[PORT_COUNT];
+    int data_chunks[PORT_COUNT];
+
+    // throughput window, in slots of launch
+    bit [15:0] window_first_slot;
+    int window_slots;
+    int window_ingress[PORT_COUNT];
+    int window_egress[PORT_COUNT];
+    int window_ais[PORT_COUNT];
+
+    function new(string name);
+      test = name;
+      model = new();
+      random_state = 32'h1234_5678;
+      errors = 0;
+      error_limit = 10;
+      finished = 0;
+      core_cycle = 0;
+      fabric_latency = 24;
+      fabric_skew = 0;
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        line_cycle[port] = 0;
+        framer_latency_min[port] = 2;
+        framer_latency_max[port] = 4;
+        framer_combine[port] = 1;
+        framer_offer_off[port] = 0;
+        framer_running[port] = 0;
+        framer_flush_reaction[port] = 0;
+        framer_flush_ack_delay[port] = 3;
+        framer_overflow_allowed[port] = 0;
+        framer_requests[port] = 0;
+        framer_flushes[port] = 0;
+        framer_backlog_peak[port] = 0;
+        framer_dropped[port] = 0;
+        framer_outstanding_peak[port] = 0;
+        line_reset_held[port] = 1;
+        tx_up[port] = 0;
+        source_failed[port] = 0;
+        corrupt_next[port] = 0;
+        duplicate_next[port] = 0;
+        receive_paused[port] = 0;
+        send_while_down[port] = 0;
+        extra_credits[port] = 0;
+        transmit_cut_allowed[port] = 0;
+        framer_stray_empty[port] = 0;
+        framer_spray[port] = 0;
+        discarded_down[port] = 0;
+        occupancy[port] = 0;
+        pending_credits[port] = 0;
+        receive_credits[port] = 0;
+        receive_up[port] = 0;
+        cells_sent[port] = 0;
+        credits_returned[port] = 0;
+        launches[port] = 0;
+        data_launches[port] = 0;
+        unrouted[port] = 0;
+        wrq_overflow_expected[port] = 0;
+        wrq_overflow_free[port] = 0;
+        wrq_overflow_read[port] = 0;
+        stale_allowed[port] = 0;
+        stale_chunks[port] = 0;
+        ingress_gap_until[port] = 0;
+        egress_resync[port] = 0;
+        egress_settle[port] = 0;
+        egress_quiet_until[port] = 0;
+        port_reset_held[port] = 0;
+        launch_quiet_until[port] = 0;
+        ais_chunks[port] = 0;
+        data_chunks[port] = 0;
+        window_ingress[port] = 0;
+        window_egress[port] = 0;
+        window_ais[port] = 0;
+        for (int channel = 0; channel < CHANNEL_LIMIT; channel++) begin
+          framer_rate[port][channel] = 0;
+          framer_sent[port][channel] = 0;
+          framer_empties[port][channel] = 0;
+        end
+      end
+      core_reset_held = 1;
+      cfg_reset_held = 1;
+      trace_port = -1;
+      void'($value$plusargs("trace_port=%d", trace_port));
+      window_first_slot = 0;
+      window_slots = 0;
+    endfunction
+
+    function void seed(int unsigned value);
+      random_state = value == 0 ? 32'h1234_5678 : value;
+    endfunction
+
+    function int unsigned random();
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 17);
+      random_state = random_state ^ (random_state << 5);
+      return random_state;
+    endfunction
+
+    function int random_range(int low, int high);
+      if (high <= low)
+        return low;
+      return low + int'(random() % (high - low + 1));
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      $display("[%0t] BENCH ERROR %s", $time, message);
+      if (errors == 1 || errors >= error_limit)
+        $display("BENCH FAIL");
+      $error("%s", message);
+      if (errors >= error_limit)
+        $finish;
+    endfunction
+
+    function void note(string message);
+      $display("[%0t] %s", $time, message);
+    endfunction
+
+    function bit in_window(bit [15:0] slot);
+      return int'(16'(slot - window_first_slot)) < window_slots;
+    endfunction
+
+    // local port whose PORT_ID is a chip-wide port, -1 if none
+    function int local_port(bit [6:0] identifier);
+      for (int port = 0; port < PORT_COUNT; port++)
+        if (model.registers.active[port] && model.ingress[port].port_id == identifier)
+          return port;
+      return -1;
+    endfunction
+
+    function void framer_channel(int port, int channel, int rate);
+      bit known;
+      known = 0;
+      foreach (framer_channels[port][index])
+        if (framer_channels[port][index] == channel)
+          known = 1;
+      if (!known)
+        framer_channels[port].push_back(channel);
+      framer_rate[port][channel] = rate;
+    endfunction
+
+    // a fabric_entry launched on fab_tx, complete with its four beats
+    function void launch(int port, bit [63:0] header, bit [511:0] data, longint cycle, longint time_ps);
+      bit idle_cell;
+      int channel;
+      int serial;
+      bit gap;
+      int destination;
+      fabric_cell_t fabric_entry;
+      header_fields_t fields;
+      fields = header_fields(header);
+      gap = cycle < ingress_gap_until[port];
+      launches[port]++;
+      if (port == trace_port)
+        note($sformatf("port %0d launch slot %0d %s channel %0d imp %0d at cycle %0d", port, fields.slot,
+                       fields.idle ? "idle" : "data", fields.channel, fields.intermediate, cycle));
+      if (!model.ingress[port].launch(cycle, model.slots.partition_count(cycle), header, data, gap, idle_cell, channel, serial))
+        fail($sformatf("port %0d launch at cycle %0d: %s", port, cycle, model.ingress[port].problem));
+      if (!idle_cell) begin
+        data_launches[port]++;
+        if (in_window(fields.slot))
+          window_ingress[port]++;
+      end
+      occupancy[port]++;
+      if (occupancy[port] > CREDIT_LIMIT)
+        fail($sformatf("port %0d launched fabric_entry %0d without a credit", port, fields.slot));
+      fabric_entry.header = header;
+      fabric_entry.data = data;
+      fabric_entry.source = port;
+      fabric_entry.credit_void = 0;
+      fabric_entry.start_phase = -1;
+      fabric_entry.beats = 4;
+      fabric_entry.first_flag = 1;
+      for (int beat = 0; beat < 4; beat++)
+        fabric_entry.pause[beat] = 0;
+      fabric_entry.ready = cycle + fabric_latency + random_range(0, fabric_skew);
+      destination = local_port(fields.destination);
+      if (source_failed[port] || destination < 0) begin
+        if (destination < 0)
+          unrouted[port]++;
+        release_credit(fabric_entry);
+        return;
+      end
+      if (corrupt_next[port] > 0) begin
+        corrupt_next[port]--;
+        fabric_entry.header[63:48] = ~fabric_entry.header[63:48];
+      end
+      route[destination].push_back(fabric_entry);
+      if (duplicate_next[port] > 0) begin
+        duplicate_next[port]--;
+        fabric_entry.credit_void = 1;
+        fabric_entry.ready = fabric_entry.ready + 8;
+        route[destination].push_back(fabric_entry);
+      end
+    endfunction
+
+    function void release_credit(fabric_cell_t fabric_entry);
+      if (fabric_entry.source < 0 || fabric_entry.credit_void)
+        return;
+      occupancy[fabric_entry.source]--;
+      pending_credits[fabric_entry.source]++;
+    endfunction
+
+    // a fabric_entry of the bench's own, for the fabric link of a port
+    function void inject(int port, bit [63:0] header, bit [511:0] data, longint ready, int start_phase = -1,
+                         int pause1 = 0, int pause2 = 0, int pause3 = 0, int beats = 4, bit first_flag = 1);
+      fabric_cell_t fabric_entry;
+      fabric_entry.header = header;
+      fabric_entry.data = data;
+      fabric_entry.ready = ready;
+      fabric_entry.source = -1;
+      fabric_entry.credit_void = 1;
+      fabric_entry.start_phase = start_phase;
+      fabric_entry.pause[0] = 0;
+      fabric_entry.pause[1] = pause1;
+      fabric_entry.pause[2] = pause2;
+      fabric_entry.pause[3] = pause3;
+      fabric_entry.beats = beats;
+      fabric_entry.first_flag = first_flag;
+      route[port].push_back(fabric_entry);
+    endfunction
+
+    // a chunk seen on ltx, checked against the model's playout in order
+    function void egress_chunk(int port, bit ais, bit [5:0] channel, bit [511:0] data, longint time_ps);
+      expected_chunk_t head;
+      int position;
+      if (ais)
+        ais_chunks[port]++;
+      else
+        data_chunks[port]++;
+      if (!egress_resync[port] && core_cycle < egress_quiet_until[port]) begin
+        if (ais)
+          return;
+        while (model.egress[port].expected.size() > 0 && model.egress[port].expected[0].ais)
+          void'(model.egress[port].expected.pop_front());
+      end
+      if (egress_resync[port]) begin
+        position = -1;
+        if (!ais) begin
+          foreach (model.egress[port].expected[index])
+            if (position < 0 && !model.egress[port].expected[index].ais &&
+                model.egress[port].expected[index].play_cycle >= egress_settle[port] &&
+                model.egress[port].expected[index].data == data && model.egress[port].expected[index].channel == channel)
+              position = index;
+        end
+        if (position < 0)
+          return;
+        for (int index = 0; index < position; index++)
+          void'(model.egress[port].expected.pop_front());
+        void'(model.egress[port].expected.pop_front());
+        egress_resync[port] = 0;
+        note($sformatf("port %0d egress back in step", port));
+        return;
+      end
+      if (model.egress[port].expected.size() == 0) begin
+        fail($sformatf("port %0d sent %s chunk on channel %0d that the model did not play", port, ais ? "an AIS" : "a data",
+                       channel));
+        return;
+      end
+      head = model.egress[port].expected.pop_front();
+      if (in_window(head.slot)) begin
+        if (ais)
+          window_ais[port]++;
+        else
+          window_egress[port]++;
+      end
+      if (stale_allowed[port] && head.ais == ais && head.channel == channel && head.data != data &&
+          words_differing(head.data, data) == 1) begin
+        stale_chunks[port]++;
+        return;
+      end
+      if (head.ais != ais || head.channel != channel || head.data != data)
+        fail($sformatf("port %0d egress: got %s channel %0d %h, expected %s channel %0d %h (slot %0d)", port,
+                       ais ? "AIS" : "data", channel, data[127:0], head.ais ? "AIS" : "data", head.channel,
+                       head.data[127:0], head.slot));
+    endfunction
+
+    function int words_differing(bit [511:0] expected, bit [511:0] seen);
+      int count;
+      count = 0;
+      for (int word = 0; word < 4; word++)
+        if (expected[word * 128 +: 128] != seen[word * 128 +: 128])
+          count++;
+      return count;
+    endfunction
+
+    // playout that has not reached ltx in time
+    function void egress_timeout(int port, longint cycle);
+      if (egress_resync[port] || cycle < egress_quiet_until[port] || port_reset_held[port] || line_reset_held[port])
+        return;
+      if (model.egress[port].expected.size() > 0 && cycle - model.egress[port].expected[0].play_cycle > 600) begin
+        fail($sformatf("port %0d: chunk played in slot %0d at cycle %0d never reached ltx", port,
+                       model.egress[port].expected[0].slot, model.egress[port].expected[0].play_cycle));
+        model.egress[port].expected.delete();
+      end
+    endfunction
+
+    // egress checking restarts from the first data chunk played after settle, and AIS is not judged before quiet_end
+    function void resync_egress(int port, longint settle, longint quiet_end = 0);
+      egress_resync[port] = 1;
+      egress_settle[port] = settle;
+      egress_quiet_until[port] = quiet_end;
+    endfunction
+
+  endclass
+
+  lupine_environment env;
+
+endpackage
