@@ -177,3 +177,14 @@ specification unless another document is named. Runs are tests of the top testbe
        in the west columns, and every north port east of the centre would reach across it for every write.
      - Column i holds banks i and 4 + i (Band cut).
      - top global route with no overflow at the band
+   * - SZ-6
+     - high, open
+     - The bound of SZ-3 does not keep legal traffic correct. In ``bankstress`` (all eight links, opposite slot
+       parities, pauses inside cells) a write queue filled, a beat was dropped and counted in WRQ_OVERFLOW, and
+       port 3 then played the cell of slot 924 with one stale word. The partition cannot see a beat that the top
+       drops, so the cell is played as good.
+     - Not fixed yet. The fix in view writes each beat only in a cycle whose beat phase equals its position j.
+       All ports then write position j in the same cycle, which by the bank mapping falls on distinct banks, so
+       no arbitration is needed and the wait of a beat is bounded by a few cycles, from which the queue depth,
+       the guards and the D range follow anew.
+     - ``bankstress`` (fails, listed in the sign-off pending list)
