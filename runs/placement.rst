@@ -74,3 +74,11 @@ taps, 64 lockup latches and 588 clock gates.
 
 Not run yet: clock tree, hold repair, global and detailed routing, extraction. The slack above will move once
 the clock tree replaces ideal clocks.
+
+Landing check (ci-1)
+--------------------
+
+The landing check ran on a clean clone of commit 1b56c72 in 1,725 s: all eight steps passed. The bench check of
+each level passed eleven runs and found ``bankstress`` failing as listed, with the workload printing
+``FIGURE port_gbps 104.764``. Compiling the bench takes about 25 minutes of the 29; its generated code for the
+bench module alone is 11.7 MB in one file.

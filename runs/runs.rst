@@ -74,3 +74,14 @@ route, detailed route and DRC have not been run yet, so those columns read "not 
      - not run
      - die 699.84 x 380.16 um
      - placement
+   * - ci-1
+     - both
+     - landing check: bench on RTL, partition placement, equivalence, early runs
+     - 1b56c72
+     - +38.5 (partition, placed)
+     - 0
+     - +20.3
+     - not run
+     - not run
+     - workload 104.764 Gb/s
+     - placement

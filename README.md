@@ -22,7 +22,8 @@ run (see `runs/runs.rst`) and the commit it came from.
 | core clock at the top | 888.9 ps | placed WNS +47.2 ps, TNS 0 (partition by its slow view; macro timing an estimate) | place-2, b104882 |
 | hold | 0 ps | partition +20.3 ps, top +15.1 ps at placement, before any repair | place-2, b104882 |
 | partition within 5% of the period at placement | WNS >= -44 ps | +38.5 ps | place-2, b104882 |
-| port throughput (lowest port, either direction) | >= 104.7 Gb/s | 104.764 Gb/s, no chunk lost, no AIS (RTL) | bench workload, 188520c |
+| port throughput (lowest port, either direction) | >= 104.7 Gb/s | 104.764 Gb/s, no chunk lost, no AIS (RTL, sign-off bench check) | CI bench, 1b56c72 |
+| testbench runs | 12 of 12 pass | 11 pass; bankstress fails (write-queue overflow, design review SZ-6) | CI bench, 1b56c72 |
 | partition cells | about 22,000 | 42,109 synthesized at CHANNELS = 16 (1,417 inferred clock gates) | synthesis, b104882 |
 | top's own cells | about 20,000 | 32,362 synthesized | synthesis, b104882 |
 | partition utilization | 58% routed | 48.8% placed (die 164.16 x 142.56 um) | place-2, b104882 |
@@ -40,12 +41,14 @@ Not signed off. Both levels are synthesized at full size and placed; the clock t
 sign-off run have not been done. The placed partition meets the core clock at the slow corner with scan flops and
 clock gates in.
 
-Closed: the specification, interface and design review; the protocol models; the RTL of both levels; the
-testbench with its reference model and twelve runs; synthesis with CHANNELS set to 16; placement of both levels;
+Closed: the specification, interface and design review; the RTL of both levels; the testbench with its
+reference model and twelve runs, of which eleven pass; synthesis with CHANNELS set to 16; placement of both levels;
 the early sign-off run of both levels; equivalence of the placed partition with its RTL.
 
 Open, each listed in `signoff/pending` with its reason: every layout, timing and deck check (no routed layout
-yet), coverage (judged from the RTL freeze on), and whatever the bench and mutant runs list there. Known
+yet), coverage (judged from the RTL freeze on), the bankstress run, and mutants, which join the landing check once
+every bench run passes. The bench takes about 25 minutes to compile, which holds the landing check near
+29 minutes against the aim of 20. Known
 weaknesses of the design are listed in the design review, among them a beat dropped at a full write queue, which
 the partition cannot see, so the cell plays one stale word.
 
