@@ -66,8 +66,8 @@ EQ_PORT_DIR ?= $(BUILD)/eqcheck/lupine_port
 EQ_PORT_NETLIST ?= $(PLACED_PORT_NETLIST)
 EQ_WALL_S ?= 1800
 
-.PHONY: eqcheck-port
-eqcheck-port: $(SYN_PORT_NETLIST) $(EQ_PORT_NETLIST)
+.PHONY: equiv-port
+equiv-port: $(SYN_PORT_NETLIST) $(EQ_PORT_NETLIST)
 	rm -rf $(EQ_PORT_DIR)
 	mkdir -p $(EQ_PORT_DIR)/reference $(EQ_PORT_DIR)/netlist
 	$(GATESYN) ref --top lupine_port $(foreach library,$(SLOW_LIBS),--lib $(library)) \

@@ -1,0 +1,8 @@
+#!/bin/bash
+# the machine's chip tools and sign-off command, which the landing check cannot install
+for tool in gatesyn laypnr eqcheck openroad signoff; do
+  if ! command -v $tool > /dev/null; then
+    echo "ci: $tool is not installed"
+    exit 1
+  fi
+done
