@@ -60,4 +60,4 @@ bench-sar:
 	$(SIGNOFF) run signoff/lupine_sar.toml --only lock,design,bench
 
 # the landing check, one step after another, which .ci/run runs in lanes side by side
-ci: bench-port bench-sar place-port synth-sar eqcheck-port check-placed-port early-port early-sar
+ci: bench-port bench-sar place-port synth-sar equiv-port check-placed-port early-port early-sar
