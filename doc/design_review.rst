@@ -188,3 +188,28 @@ specification unless another document is named. Runs are tests of the top testbe
        no arbitration is needed and the wait of a beat is bounded by a few cycles, from which the queue depth,
        the guards and the D range follow anew.
      - ``bankstress`` (fails, listed in the sign-off pending list)
+   * - M-1
+     - high, open
+     - Link message model. After its own reset the sender reloads 32 credits because ``ftx_up`` is still high, while its old cell is still in flight, so credits are no longer conserved.
+     - Not fixed yet. The sender reloads only once ``ftx_up`` and its own ``frx_up`` are both high after a reset, and restarts are edge-triggered (a level-coupled restart deadlocks in the model).
+     - message model; a ``linkreset`` case to be added
+   * - M-2
+     - high, open
+     - Link message model. Nothing restarts a receiver when the far port goes down, so its entries and credit count outlive the far end's restart.
+     - Not fixed yet. A fall of ``ftx_up`` restarts the port's receiver, and no credit is returned while ``frx_up`` is low.
+     - message model; a ``linkreset`` case to be added
+   * - M-3
+     - high, open
+     - Link message model. ``frx_up`` rises right after a reset while cells or credits of the old link are still in flight.
+     - Not fixed yet. ``frx_up`` rises only when every entry is free and a quiet time longer than the link round trip has passed.
+     - message model; a ``linkreset`` case to be added
+   * - M-4
+     - low
+     - Link message model. The later beats of a cell dropped at beat 0 are counted as FRAMING_ERRORS.
+     - Not fixed yet. They belong to a dropped cell and are not counted as framing errors.
+     - message model
+   * - M-5
+     - high, open
+     - Egress pipeline model. With one write FIFO per port, two ports with one-cycle pauses inside cells make one queue grow by a beat every two cycles, and a queue of 8 overflows after about 20 cycles (the cause of SZ-6).
+     - Not fixed yet. One queue of 2 beats per port and bank, each bank's round robin choosing among those queues. The model found W = 2 for two ports and W = 6 for the four ports of a half (found by a hand run of 519 s, outside ``make model``), which gives G3 = 3 and G = 4. The playout decision must sample the entry in cycle 4c, and the macro reads before it writes at one edge.
+     - pipeline model; ``bankstress``

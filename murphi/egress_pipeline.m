@@ -1,6 +1,6 @@
 const
   PORTS: 2;
-  ENTRIES: 4;
+  ENTRIES: 6;
   GUARD: 3;
   LAST_GUARD: 2;
   DEPTH: 2;
@@ -17,7 +17,7 @@ type
   queue_count: 0..DEPTH;
   queue_index: 0..DEPTH-1;
   wait_count: 0..WAIT_LIMIT+1;
-  choice_number: 0..5;
+  choice_number: 0..ENTRIES+1;
   request_set: 0..15;
   entry_state: enum { free, receiving, valid };
   receive_mode: enum { claimed, discarding };
@@ -326,15 +326,17 @@ startstate
 end;
 
 -- one core cycle, each register taking its value at the closing edge; port 0 idles (0), sends its
--- next beat (1), its last beat with a bad crc (2) or beat 0 for playout slot + 1 to 3 (3 to 5); the
--- other port of the half may ask for any set of banks, which covers whatever its traffic does
+-- next beat (1), its last beat with a bad crc (2) or beat 0 of the cell for playout slot + d (2 + d); the
+-- other port of the half may ask for any of the banks that port 0 asks for, which covers whatever its
+-- traffic does to port 0, since a bank that port 0 leaves alone only turns its pointer towards port 0
 ruleset choice: choice_number; others: request_set do
   rule "cycle"
     legal(choice)
+    & forall k: bank_number do ((others >> k) & 1) = 0 | port.queues[position_of(0, k)].count > 0 end
   ==>
   var
-    granted: array [bank_number] of boolean;
-    requester: port_number;
+    asked: boolean;
+    other: boolean;
     before: entry_state;
     e: entry_number;
     j: position_number;
@@ -361,33 +363,24 @@ ruleset choice: choice_number; others: request_set do
       end;
     end;
 
-    -- round-robin grant per bank over the queues that hold a beat for it
+    -- round-robin grant per bank
     for k: bank_number do
-      granted[k] := false;
       undefine banks[k];
       banks[k].valid := false;
-      for step := 0 to PORTS - 1 do
-        requester := (priority[k] + step) % PORTS;
-        j := position_of(requester, k);
-        if !granted[k] then
-          if requester = 0 then
-            if port.queues[j].count > 0 then
-              granted[k] := true;
-              banks[k].valid := true;
-              banks[k].port := 0;
-              banks[k].entry := port.queues[j].items[0].entry;
-              banks[k].parity := port.queues[j].items[0].parity;
-              advance_queue(port.queues[j]);
-            end;
-          elsif ((others >> k) & 1) = 1 then
-            granted[k] := true;
-            banks[k].valid := true;
-            banks[k].port := requester;
-          end;
-          if granted[k] then
-            priority[k] := (requester + 1) % PORTS;
-          end;
-        end;
+      j := position_of(0, k);
+      asked := port.queues[j].count > 0;
+      other := ((others >> k) & 1) = 1;
+      if asked & (!other | priority[k] = 0) then
+        banks[k].valid := true;
+        banks[k].port := 0;
+        banks[k].entry := port.queues[j].items[0].entry;
+        banks[k].parity := port.queues[j].items[0].parity;
+        advance_queue(port.queues[j]);
+        priority[k] := 1;
+      elsif other then
+        banks[k].valid := true;
+        banks[k].port := 1;
+        priority[k] := 0;
       end;
     end;
 
@@ -410,8 +403,8 @@ ruleset choice: choice_number; others: request_set do
     end;
     port.output := port.checked;
 
-
-    -- read address register follows the request on the rd pins
+    -- read address register follows the request on the rd pins; the macro reads at the next edge
+    -- what the word holds after this one
     if port.playing.active then
       port.address.valid := true;
       port.address.landed := port.playing.landed[phase];

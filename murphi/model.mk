@@ -4,7 +4,7 @@ MODELS := link_messages egress_pipeline
 
 .PHONY: model
 
-# each verifier exits non-zero when a check fails or a state is not covered
+# a verifier exits non-zero when any of its checks fails
 model: $(MODELS:%=$(MODEL_BUILD)/%)
 	for name in $(MODELS); do $(MODEL_BUILD)/$$name || exit 1; done
 
