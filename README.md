@@ -46,7 +46,7 @@ reference model and twelve runs, of which eleven pass; synthesis with CHANNELS s
 the early sign-off run of both levels; equivalence of the placed partition with its RTL.
 
 Open, each listed in `signoff/pending` with its reason: every layout, timing and deck check (no routed layout
-yet), coverage (judged from the RTL freeze on), the bankstress run, the egress pipeline model (not yet seen to finish within five minutes), and mutants, which join the landing check once
+yet), coverage (judged from the RTL freeze on), the bankstress run, the protocol models' findings (design review rows M-1 to M-5: link reset rules that lose credits, and write queues per port and bank), and mutants, which join the landing check once
 every bench run passes. The bench takes about 25 minutes to compile, which holds the landing check near
 29 minutes against the aim of 20. Known
 weaknesses of the design are listed in the design review, among them a beat dropped at a full write queue, which
