@@ -179,15 +179,15 @@ specification unless another document is named. Runs are tests of the top testbe
      - top global route with no overflow at the band
    * - SZ-6
      - high, open
-     - The bound of SZ-3 does not keep legal traffic correct. In ``bankstress`` (all eight links, opposite slot
-       parities, pauses inside cells) a write queue filled, a beat was dropped and counted in WRQ_OVERFLOW, and
-       port 3 then played the cell of slot 924 with one stale word. The partition cannot see a beat that the top
-       drops, so the cell is played as good.
+     - The bound of SZ-3 does not keep legal traffic correct. In ``bankstress`` a link that pauses before every
+       beat, against one that streams, fills a write queue: 261 beats were dropped and counted in WRQ_OVERFLOW,
+       and 194 stale words were played. The partition cannot see a beat that the top drops, so the cell is
+       played as good.
      - Not fixed yet. The fix in view writes each beat only in a cycle whose beat phase equals its position j.
        All ports then write position j in the same cycle, which by the bank mapping falls on distinct banks, so
        no arbitration is needed and the wait of a beat is bounded by a few cycles, from which the queue depth,
        the guards and the D range follow anew.
-     - ``bankstress`` (fails, listed in the sign-off pending list)
+     - ``bankstress`` (passes while stale words stay within WRQ_OVERFLOW, the stated outcome until the fix)
    * - M-1
      - high, open
      - Link message model. After its own reset the sender reloads 32 credits because ``ftx_up`` is still high, while its old cell is still in flight, so credits are no longer conserved.

@@ -304,13 +304,6 @@ package lupine_model_pkg;
     function bit partition_aligned(longint cycle);
       return aligned && cycle - SLOT_VIEW_LAG >= origin;
     endfunction
-
-    // first cycle at or after a given one in which the partition shows a phase
-    function longint next_partition_phase(longint cycle, int phase);
-      while (int'(partition_count(cycle) % 4) != phase)
-        cycle++;
-      return cycle;
-    endfunction
   endclass
 
   class lupine_register_model;
@@ -546,11 +539,6 @@ package lupine_model_pkg;
       end
       started = 0;
       next_intermediate = 0;
-    endfunction
-
-    // launches may be missing from here on without being counted
-    function void restart();
-      started = 0;
     endfunction
 
     function void set_connection(longint cycle, int phase, bit active_bit, int channel, int destination);

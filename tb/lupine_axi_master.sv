@@ -39,6 +39,8 @@ module lupine_axi_master (
   logic [1:0] last_rresp;
   logic [31:0] last_rdata;
   int start_limit;
+  int reset_cycles;
+  event finished;
 
   // pins change in the second half of a cfg cycle, at a falling core edge, away from every DUT clock edge
   task automatic drive_point();
@@ -64,8 +66,6 @@ module lupine_axi_master (
     start_limit = 400;
     reset_cycles = 0;
   end
-
-  int reset_cycles;
 
   // responses, and responses that answer nothing, as seen at each edge
   always @(posedge cfg_clk) begin
@@ -257,5 +257,25 @@ module lupine_axi_master (
     end
     write_first = write_response_cycle < read_response_cycle;
   endtask
+
+  // the one process that runs the bench's transactions, in order
+  initial begin
+    lupine_access request;
+    forever begin
+      @(negedge core_clk);
+      if (env == null || env.axi_requests.size() == 0)
+        continue;
+      request = env.axi_requests.pop_front();
+      if (request.both)
+        write_and_read(request.address, request.data, request.read_address, request.response, request.read_data,
+                       request.read_response, request.write_first);
+      else if (request.write)
+        write(request.address, request.data, request.response, request.strobe);
+      else
+        read(request.address, request.read_data, request.response, request.issued, request.answered);
+      request.done = 1;
+      -> finished;
+    end
+  end
 
 endmodule

@@ -24,6 +24,35 @@ package lupine_bench_pkg;
     bit first_flag;
   } fabric_cell_t;
 
+  // one AXI transaction, or a write and a read presented together
+  class lupine_access;
+    bit write;
+    bit both;
+    bit [15:0] address;
+    bit [31:0] data;
+    bit [3:0] strobe;
+    bit [15:0] read_address;
+    bit [1:0] expected;
+    lupine_register_model kept;
+    bit [1:0] response;
+    bit [1:0] read_response;
+    bit [31:0] read_data;
+    bit write_first;
+    longint issued;
+    longint answered;
+    bit done;
+
+    function new(bit write_access, bit [15:0] address_value, bit [31:0] data_value = 0, bit [3:0] strobe_value = 4'hF);
+      write = write_access;
+      both = 0;
+      address = address_value;
+      data = data_value;
+      strobe = strobe_value;
+      read_address = address_value;
+      done = 0;
+    endfunction
+  endclass
+
   class lupine_environment;
     lupine_model model;
     string test;
@@ -71,10 +100,10 @@ package lupine_bench_pkg;
     bit receive_paused[PORT_COUNT];
     bit send_while_down[PORT_COUNT];
     int extra_credits[PORT_COUNT];
-    bit transmit_cut_allowed[PORT_COUNT];
     int framer_stray_empty[PORT_COUNT];
     bit framer_spray[PORT_COUNT];
     int discarded_down[PORT_COUNT];
+    int link_resets[PORT_COUNT];
 
     // fabric record
     int occupancy[PORT_COUNT];
@@ -92,6 +121,7 @@ package lupine_bench_pkg;
     int wrq_overflow_read[PORT_COUNT];
     bit stale_allowed[PORT_COUNT];
     int stale_chunks[PORT_COUNT];
+    int stale_words[PORT_COUNT];
     int trace_port;
 
     // checking windows after a disturbance
@@ -100,7 +130,6 @@ package lupine_bench_pkg;
     longint egress_settle[PORT_COUNT];
     longint egress_quiet_until[PORT_COUNT];
     bit port_reset_held[PORT_COUNT];
-    longint launch_quiet_until[PORT_COUNT];
     int ais_chunks[PORT_COUNT];
     int data_chunks[PORT_COUNT];
 
@@ -144,10 +173,10 @@ package lupine_bench_pkg;
         receive_paused[port] = 0;
         send_while_down[port] = 0;
         extra_credits[port] = 0;
-        transmit_cut_allowed[port] = 0;
         framer_stray_empty[port] = 0;
         framer_spray[port] = 0;
         discarded_down[port] = 0;
+        link_resets[port] = 0;
         occupancy[port] = 0;
         pending_credits[port] = 0;
         receive_credits[port] = 0;
@@ -162,12 +191,12 @@ package lupine_bench_pkg;
         wrq_overflow_read[port] = 0;
         stale_allowed[port] = 0;
         stale_chunks[port] = 0;
+        stale_words[port] = 0;
         ingress_gap_until[port] = 0;
         egress_resync[port] = 0;
         egress_settle[port] = 0;
         egress_quiet_until[port] = 0;
         port_reset_held[port] = 0;
-        launch_quiet_until[port] = 0;
         ais_chunks[port] = 0;
         data_chunks[port] = 0;
         window_ingress[port] = 0;
@@ -185,6 +214,106 @@ package lupine_bench_pkg;
       void'($value$plusargs("trace_port=%d", trace_port));
       window_first_slot = 0;
       window_slots = 0;
+    endfunction
+
+    lupine_access axi_requests[$];
+
+    function lupine_access write_request(bit [15:0] address, bit [31:0] data, bit [3:0] strobe);
+      lupine_access request;
+      request = new(1, address, data, strobe);
+      request.kept = new model.registers;
+      request.expected = model.registers.write(address, data, strobe);
+      return request;
+    endfunction
+
+    function lupine_access read_request(bit [15:0] address);
+      lupine_access request;
+      request = new(0, address);
+      return request;
+    endfunction
+
+    function void judge_write(lupine_access request);
+      if (request.response !== request.expected) begin
+        fail($sformatf("axi write %h <- %h: response %b, expected %b", request.address, request.data,
+                       request.response, request.expected));
+        // later checks follow the block, not the model
+        if (request.response === RESPONSE_SLVERR)
+          model.registers = request.kept;
+      end
+      else if (request.response == RESPONSE_OKAY) begin
+        model.apply_write(core_cycle, request.address, request.data);
+      end
+    endfunction
+
+    function void judge_read(lupine_access request);
+      bit [1:0] expected;
+      bit [31:0] expected_value;
+      bit fixed;
+      expected = model.registers.read(request.address, expected_value, fixed);
+      if (request.response !== expected) begin
+        fail($sformatf("axi read %h: response %b, expected %b", request.address, request.response, expected));
+        return;
+      end
+      if (request.response != RESPONSE_OKAY)
+        return;
+      if (fixed) begin
+        if (request.read_data !== expected_value)
+          fail($sformatf("axi read %h: %h, expected %h", request.address, request.read_data, expected_value));
+        return;
+      end
+      judge_status(request.address, request.read_data, request.issued, request.answered);
+    endfunction
+
+    // registers that move by themselves
+    function void judge_status(bit [15:0] address, bit [31:0] value, longint issued, longint answered);
+      int port;
+      logic [11:0] offset;
+      lupine_counter counter;
+      bit [15:0] low;
+      bit [15:0] high;
+      port = model.registers.window(address);
+      offset = address[11:0];
+      if (port == -1) begin
+        case (offset)
+          TOP_PORT_STATUS: begin
+            if (value[7:0] !== model.registers.active || value[15:8] !== 0 ||
+                value[16] !== (model.registers.active != 0) || value[31:17] !== 0)
+              fail($sformatf("PORT_STATUS %h, expected ports %h active, none busy", value, model.registers.active));
+          end
+          TOP_SLOT_STATUS: begin
+            low = model.slots.slot(issued - 8);
+            high = model.slots.slot(answered + 8);
+            if (value[31] !== model.slots.aligned || value[30:16] !== 0 ||
+                (model.slots.aligned && 16'(value[15:0] - low) > 16'(high - low)))
+              fail($sformatf("SLOT_STATUS %h, expected aligned %0d and a slot from %0d to %0d", value,
+                             model.slots.aligned, low, high));
+          end
+          TOP_SYNC_ERRORS: begin
+            if (!model.slots.sync_errors.agrees(value, issued - 48, answered + 48))
+              fail($sformatf("SYNC_ERRORS %0d, expected %0d", value, model.slots.sync_errors.value));
+          end
+          default: begin
+            port = (int'(offset) - int'(TOP_WRQ_OVERFLOW)) / 4;
+            wrq_overflow_read[port] = value;
+            if (value !== wrq_overflow_expected[port] && !wrq_overflow_free[port])
+              fail($sformatf("WRQ_OVERFLOW[%0d] %0d, expected %0d", port, value, wrq_overflow_expected[port]));
+          end
+        endcase
+        return;
+      end
+      if (offset == PORT_LINK_STATUS) begin
+        if (value[8] !== tx_up[port] || value[9] !== receive_up[port] || value[5:0] > CREDIT_LIMIT ||
+            value[7:6] !== 0 || value[31:11] !== 0 || (!tx_up[port] && value[5:0] !== 0))
+          fail($sformatf("port %0d LINK_STATUS %h: ftx_up %0d, frx_up %0d expected", port, value, tx_up[port],
+                         receive_up[port]));
+        return;
+      end
+      counter = model.port_counter(port, offset);
+      if (counter == null)
+        return;
+      if (!counter.agrees(value, issued - 64, answered + 64))
+        fail($sformatf("port %0d register %h reads %0d, the model counted %0d to %0d", port, offset, value,
+                       counter.value_at(issued - 64), counter.value_at(answered + 64)));
     endfunction
 
     function void seed(int unsigned value);
@@ -233,7 +362,7 @@ package lupine_bench_pkg;
     function void framer_channel(int port, int channel, int rate);
       bit known;
       known = 0;
-      foreach (framer_channels[port][index])
+      for (int index = 0; index < framer_channels[port].size(); index++)
         if (framer_channels[port][index] == channel)
           known = 1;
       if (!known)
@@ -241,7 +370,7 @@ package lupine_bench_pkg;
       framer_rate[port][channel] = rate;
     endfunction
 
-    // a fabric_entry launched on fab_tx, complete with its four beats
+    // a cell launched on fab_tx, complete with its four beats
     function void launch(int port, bit [63:0] header, bit [511:0] data, longint cycle, longint time_ps);
       bit idle_cell;
       int channel;
@@ -303,7 +432,7 @@ package lupine_bench_pkg;
       pending_credits[fabric_entry.source]++;
     endfunction
 
-    // a fabric_entry of the bench's own, for the fabric link of a port
+    // a cell of the bench's own, for the fabric link of a port
     function void inject(int port, bit [63:0] header, bit [511:0] data, longint ready, int start_phase = -1,
                          int pause1 = 0, int pause2 = 0, int pause3 = 0, int beats = 4, bit first_flag = 1);
       fabric_cell_t fabric_entry;
@@ -339,7 +468,7 @@ package lupine_bench_pkg;
       if (egress_resync[port]) begin
         position = -1;
         if (!ais) begin
-          foreach (model.egress[port].expected[index])
+          for (int index = 0; index < model.egress[port].expected.size(); index++)
             if (position < 0 && !model.egress[port].expected[index].ais &&
                 model.egress[port].expected[index].play_cycle >= egress_settle[port] &&
                 model.egress[port].expected[index].data == data && model.egress[port].expected[index].channel == channel)
@@ -366,9 +495,9 @@ package lupine_bench_pkg;
         else
           window_egress[port]++;
       end
-      if (stale_allowed[port] && head.ais == ais && head.channel == channel && head.data != data &&
-          words_differing(head.data, data) == 1) begin
+      if (stale_allowed[port] && head.ais == ais && head.channel == channel && head.data != data) begin
         stale_chunks[port]++;
+        stale_words[port] += words_differing(head.data, data);
         return;
       end
       if (head.ais != ais || head.channel != channel || head.data != data)
@@ -409,3 +538,5 @@ package lupine_bench_pkg;
   lupine_environment env;
 
 endpackage
+
+

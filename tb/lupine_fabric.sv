@@ -20,6 +20,7 @@ module lupine_fabric (
   import lupine_model_pkg::*;
   import lupine_bench_pkg::*;
 
+  int reset_cycles;
   int transmit_beat [8];
   longint transmit_cycle [8];
   logic [63:0] transmit_header [8];
@@ -67,7 +68,7 @@ module lupine_fabric (
       if (ftx_valid[port] !== 1'b0 && !env.core_reset_held)
         env.fail($sformatf("fab_tx%0d_valid is unknown", port));
       if (transmit_beat[port] != 0) begin
-        if (!env.transmit_cut_allowed[port] && !env.port_reset_held[port] && !env.core_reset_held)
+        if (!env.port_reset_held[port] && !env.core_reset_held)
           env.fail($sformatf("fab_tx%0d: cell stopped after %0d beats", port, transmit_beat[port]));
         transmit_beat[port] = 0;
       end
@@ -102,8 +103,8 @@ module lupine_fabric (
       up_low_since[port] = cycle;
       env.pending_credits[port] = 0;
       env.occupancy[port] = 0;
-      foreach (env.route[destination])
-        foreach (env.route[destination][index])
+      for (int destination = 0; destination < PORT_COUNT; destination++)
+        for (int index = 0; index < env.route[destination].size(); index++)
           if (env.route[destination][index].source == port)
             env.route[destination][index].credit_void = 1;
     end
@@ -125,7 +126,7 @@ module lupine_fabric (
   function automatic int pick(int port, longint cycle);
     int best;
     best = -1;
-    foreach (env.route[port][index]) begin
+    for (int index = 0; index < env.route[port].size(); index++) begin
       if (env.route[port][index].ready <= cycle &&
           (env.route[port][index].start_phase < 0 ||
            int'(env.model.slots.partition_count(cycle) % 4) == env.route[port][index].start_phase) &&
@@ -145,14 +146,15 @@ module lupine_fabric (
       env.receive_credits[port] = CREDIT_LIMIT;
     end
     else if (frx_up[port] !== 1'b1 && up_seen[port]) begin
+      env.link_resets[port]++;
       up_seen[port] = 0;
       env.receive_up[port] = 0;
       env.receive_credits[port] = 0;
       receive_beat[port] = 0;
       env.occupancy[port] = 0;
       env.pending_credits[port] = 0;
-      foreach (env.route[destination])
-        foreach (env.route[destination][index])
+      for (int destination = 0; destination < PORT_COUNT; destination++)
+        for (int index = 0; index < env.route[destination].size(); index++)
           if (env.route[destination][index].source == port)
             env.route[destination][index].credit_void = 1;
     end
@@ -217,9 +219,6 @@ module lupine_fabric (
       env.model.egress[port].beat(cycle + 1, next_first[port], next_header[port], next_data[port], env.model.slots);
   endfunction
 
-  // at the edge that starts cycle m: outputs of cycle m - 1 are seen, inputs of cycle m are prepared
-  int reset_cycles;
-
   // every partition output is low in core reset, after the reset synchronizer
   function automatic void quiet_side(int port);
     if (reset_cycles > 4 && (ftx_valid[port] !== 1'b0 || frx_up[port] !== 1'b0 || frx_credit[port] !== 1'b0))
@@ -227,6 +226,7 @@ module lupine_fabric (
     transmit_beat[port] = 0;
     receive_beat[port] = 0;
     if (up_seen[port]) begin
+      env.link_resets[port]++;
       up_seen[port] = 0;
       env.receive_up[port] = 0;
       env.receive_credits[port] = 0;
@@ -239,6 +239,7 @@ module lupine_fabric (
     next_up[port] = env.tx_up[port];
   endfunction
 
+  // at the edge that starts cycle m: outputs of cycle m - 1 are seen, inputs of cycle m are prepared
   always @(posedge core_clk) begin
     reset_cycles = env != null && env.core_reset_held ? reset_cycles + 1 : 0;
     if (env != null && env.core_reset_held) begin

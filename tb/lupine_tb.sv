@@ -18,6 +18,8 @@ module lupine_tb;
   bit scan_clock_on;
   bit core_clocks_held;
   bit line_clocks_held;
+  string test_name;
+  longint cycle_limit;
 
   logic core_rst_n;
   logic cfg_rst_n;
@@ -452,9 +454,6 @@ module lupine_tb;
     .axi_rresp(axi_rresp)
   );
 
-  string test_name;
-  longint cycle_limit;
-  bit side_done;
   int imp_setting [8] = '{3, 1, 128, 7, 0, 12, 64, 5};
 
   function automatic logic [15:0] port_address(int port, logic [11:0] offset);
@@ -502,108 +501,38 @@ module lupine_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
+  // every access goes through the AXI agent's queue, so the bench holds one copy of the handshakes
+  task automatic access(lupine_access request);
+    env.axi_requests.push_back(request);
+    while (!request.done)
+      @(u_axi.finished);
+  endtask
+
   task automatic register_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
-    logic [1:0] expected;
-    logic [1:0] response;
-    lupine_register_model kept;
-    kept = new env.model.registers;
-    expected = env.model.registers.write(address, data, strobe);
-    u_axi.write(address, data, response, strobe);
-    if (response !== expected) begin
-      env.fail($sformatf("axi write %h <- %h: response %b, expected %b", address, data, response, expected));
-      // later checks follow the block, not the model
-      if (response === RESPONSE_SLVERR)
-        env.model.registers = kept;
-    end
-    else if (response == RESPONSE_OKAY) begin
-      env.model.apply_write(env.core_cycle, address, data);
-    end
+    lupine_access request;
+    request = env.write_request(address, data, strobe);
+    access(request);
+    env.judge_write(request);
   endtask
 
   // a read whose value only the caller judges
   task automatic register_read_raw(logic [15:0] address, output logic [31:0] value);
-    logic [1:0] response;
-    longint issued;
-    longint answered;
-    u_axi.read(address, value, response, issued, answered);
-    if (response !== RESPONSE_OKAY)
-      env.fail($sformatf("axi read %h: response %b", address, response));
+    lupine_access request;
+    request = env.read_request(address);
+    access(request);
+    if (request.response !== RESPONSE_OKAY)
+      env.fail($sformatf("axi read %h: response %b", address, request.response));
+    value = request.read_data;
   endtask
 
   task automatic register_read(logic [15:0] address, output logic [31:0] value);
-    logic [1:0] expected;
-    logic [1:0] response;
-    bit [31:0] expected_value;
-    bit fixed;
-    longint issued;
-    longint answered;
-    expected = env.model.registers.read(address, expected_value, fixed);
-    u_axi.read(address, value, response, issued, answered);
-    if (response !== expected) begin
-      env.fail($sformatf("axi read %h: response %b, expected %b", address, response, expected));
-      return;
-    end
-    if (response != RESPONSE_OKAY)
-      return;
-    if (fixed) begin
-      if (value !== expected_value)
-        env.fail($sformatf("axi read %h: %h, expected %h", address, value, expected_value));
-      return;
-    end
-    check_status(address, value, issued, answered);
+    lupine_access request;
+    request = env.read_request(address);
+    access(request);
+    env.judge_read(request);
+    value = request.read_data;
   endtask
 
-  // registers that move by themselves
-  task automatic check_status(logic [15:0] address, logic [31:0] value, longint issued, longint answered);
-    int port;
-    logic [11:0] offset;
-    lupine_counter counter;
-    bit [15:0] low;
-    bit [15:0] high;
-    port = env.model.registers.window(address);
-    offset = address[11:0];
-    if (port == -1) begin
-      case (offset)
-        TOP_PORT_STATUS: begin
-          if (value[7:0] !== env.model.registers.active || value[15:8] !== 0 ||
-              value[16] !== (env.model.registers.active != 0) || value[31:17] !== 0)
-            env.fail($sformatf("PORT_STATUS %h, expected ports %h active, none busy", value, env.model.registers.active));
-        end
-        TOP_SLOT_STATUS: begin
-          low = env.model.slots.slot(issued - 8);
-          high = env.model.slots.slot(answered + 8);
-          if (value[31] !== env.model.slots.aligned || value[30:16] !== 0 ||
-              (env.model.slots.aligned && 16'(value[15:0] - low) > 16'(high - low)))
-            env.fail($sformatf("SLOT_STATUS %h, expected aligned %0d and a slot from %0d to %0d", value,
-                               env.model.slots.aligned, low, high));
-        end
-        TOP_SYNC_ERRORS: begin
-          if (!env.model.slots.sync_errors.agrees(value, issued - 48, answered + 48))
-            env.fail($sformatf("SYNC_ERRORS %0d, expected %0d", value, env.model.slots.sync_errors.value));
-        end
-        default: begin
-          port = (int'(offset) - int'(TOP_WRQ_OVERFLOW)) / 4;
-          env.wrq_overflow_read[port] = value;
-          if (value !== env.wrq_overflow_expected[port] && !env.wrq_overflow_free[port])
-            env.fail($sformatf("WRQ_OVERFLOW[%0d] %0d, expected %0d", port, value, env.wrq_overflow_expected[port]));
-        end
-      endcase
-      return;
-    end
-    if (offset == PORT_LINK_STATUS) begin
-      if (value[8] !== env.tx_up[port] || value[9] !== env.receive_up[port] || value[5:0] > CREDIT_LIMIT ||
-          value[7:6] !== 0 || value[31:11] !== 0 || (!env.tx_up[port] && value[5:0] !== 0))
-        env.fail($sformatf("port %0d LINK_STATUS %h: ftx_up %0d, frx_up %0d expected", port, value, env.tx_up[port],
-                           env.receive_up[port]));
-      return;
-    end
-    counter = env.model.port_counter(port, offset);
-    if (counter == null)
-      return;
-    if (!counter.agrees(value, issued - 64, answered + 64))
-      env.fail($sformatf("port %0d register %h reads %0d, the model counted %0d to %0d", port, offset, value,
-                         counter.value_at(issued - 64), counter.value_at(answered + 64)));
-  endtask
 
   function automatic logic [15:0] channel_counter(int port, int channel, int index);
     return port_address(port, PORT_CHANNEL_COUNTERS + 12'(32 * channel + 4 * index));
@@ -785,6 +714,9 @@ module lupine_tb;
       if (env.model.egress[port].free_entries() != ENTRY_COUNT)
         env.fail($sformatf("port %0d: the model still holds %0d entries", port,
                            ENTRY_COUNT - env.model.egress[port].free_entries()));
+      if (env.link_resets[port] == 0 && env.credits_returned[port] != env.model.egress[port].credits_due)
+        env.fail($sformatf("port %0d returned %0d credits, the model %0d", port, env.credits_returned[port],
+                           env.model.egress[port].credits_due));
     end
   endtask
 
@@ -839,7 +771,8 @@ module lupine_tb;
   task automatic test_workload();
     int slots;
     bit [15:0] first;
-    cycle_limit = 40000;
+    logic [31:0] value;
+    cycle_limit = 60000;
     bring_up(8'hFF, 24);
     for (int port = 0; port < PORT_COUNT; port++)
       connect(port, port + 1, (port + 3) % 8, (port + 3) % 8 + 2, 94, 0, 104.79);
@@ -847,7 +780,7 @@ module lupine_tb;
     env.fabric_skew = 24;
     start_traffic();
     cycles(2200);
-    slots = 128 * 16;
+    slots = 128 * 48;
     first = env.model.slots.slot(env.core_cycle) + 16'd8;
     first = {first[15:7] + 9'd1, 7'd0};
     env.window_first_slot = first;
@@ -860,15 +793,18 @@ module lupine_tb;
                            env.model.ingress[port].missing_launches));
       check_port_counters(port, '{port + 1, port + 2});
       check_skipped(port);
+      register_read_raw(port_address(port, PORT_SKIPPED), value);
+      env.note($sformatf("port %0d: SKIPPED %0d, framer backlog peak %0d, at most %0d requests outstanding", port, value,
+                         env.framer_backlog_peak[port], env.framer_outstanding_peak[port]));
+      if (value == 0)
+        env.fail($sformatf("port %0d never reached the outstanding bound at full ODU4 load", port));
     end
     check_clean_top();
   endtask
 
   task automatic test_axi();
     logic [31:0] value;
-    logic [1:0] write_response;
-    logic [1:0] read_response;
-    bit write_first;
+    lupine_access request;
     int low;
     int high;
     cycle_limit = 30000;
@@ -910,15 +846,13 @@ module lupine_tb;
     register_read(TOP_PORT_STATUS, value);
     register_read(TOP_PORT_PROVISION, value);
 
-    // CHANNELS from the first channel whose weight is undefined; channel 15 always exists, 48 never
+    // CHANNELS from the first channel whose counters are undefined; channel 15 always exists, 48 never
     low = 15;
     high = 48;
     while (high - low > 1) begin
-      logic [1:0] response;
-      longint issued;
-      longint answered;
-      u_axi.read(port_address(2, PORT_WEIGHT + 12'(4 * ((low + high) / 2))), value, response, issued, answered);
-      if (response == RESPONSE_OKAY)
+      request = env.read_request(channel_counter(2, (low + high) / 2, COUNT_TX_CHUNKS));
+      access(request);
+      if (request.response == RESPONSE_OKAY)
         low = (low + high) / 2;
       else
         high = (low + high) / 2;
@@ -974,23 +908,27 @@ module lupine_tb;
     register_read(port_address(2, PORT_WEIGHT + 12'h004), value);
     register_write(port_address(2, PORT_WEIGHT + 12'(4 * (env.model.registers.channels - 1))), 1014);
     register_read(port_address(2, PORT_WEIGHT + 12'(4 * (env.model.registers.channels - 1))), value);
+    // entries never written read their reset value
     register_read(port_address(5, PORT_CONNECTION + 12'h1FC), value);
+    register_read(port_address(5, PORT_CALENDAR + 12'h1F8), value);
+    register_read(port_address(5, PORT_WEIGHT + 12'h00C), value);
 
     // a write and a read presented together: the write goes first
-    void'(env.model.registers.write(port_address(5, PORT_ID), 32'h33));
-    u_axi.write_and_read(port_address(5, PORT_ID), 32'h33, port_address(5, PORT_ID), write_response, value,
-                         read_response, write_first);
-    if (!write_first || write_response !== RESPONSE_OKAY || read_response !== RESPONSE_OKAY || value !== 32'h33)
-      env.fail($sformatf("write and read together: write first %0d, responses %b %b, read %h", write_first,
-                         write_response, read_response, value));
-    env.model.apply_write(env.core_cycle, port_address(5, PORT_ID), 32'h33);
-    void'(env.model.registers.write(port_address(5, PORT_ID), 32'h44));
-    u_axi.write_and_read(port_address(5, PORT_ID), 32'h44, port_address(6, PORT_ID), write_response, value,
-                         read_response, write_first);
-    if (!write_first || write_response !== RESPONSE_OKAY || read_response !== RESPONSE_SLVERR)
-      env.fail($sformatf("write and closed read together: write first %0d, responses %b %b", write_first,
-                         write_response, read_response));
-    env.model.apply_write(env.core_cycle, port_address(5, PORT_ID), 32'h44);
+    request = env.write_request(port_address(5, PORT_ID), 32'h33, 4'hF);
+    request.both = 1;
+    access(request);
+    env.judge_write(request);
+    if (!request.write_first || request.read_response !== RESPONSE_OKAY || request.read_data !== 32'h33)
+      env.fail($sformatf("write and read together: write first %0d, read %b %h", request.write_first,
+                         request.read_response, request.read_data));
+    request = env.write_request(port_address(5, PORT_ID), 32'h44, 4'hF);
+    request.both = 1;
+    request.read_address = port_address(6, PORT_ID);
+    access(request);
+    env.judge_write(request);
+    if (!request.write_first || request.read_response !== RESPONSE_SLVERR)
+      env.fail($sformatf("write and closed read together: write first %0d, read %b", request.write_first,
+                         request.read_response));
     register_read(port_address(5, PORT_ID), value);
 
     // removal closes the port again, and its registers start over on the next provisioning
@@ -1155,19 +1093,19 @@ module lupine_tb;
       check_port_counters(port, '{1});
     check_clean_top();
 
-    // a beat dropped at a full queue is counted, and a chunk played with a stale word only for such a beat
+    // a beat dropped at a full queue is counted, and a stale word is played only for such a beat
     env.stale_allowed[3] = 1;
     env.wrq_overflow_free[3] = 1;
     starve_queue(240);
     cycles(200);
     register_read(TOP_WRQ_OVERFLOW + 12'(4 * 3), value);
-    env.note($sformatf("port 3: %0d beats dropped at its full write queue, %0d chunks played with a stale word",
-                       env.wrq_overflow_read[3], env.stale_chunks[3]));
+    env.note($sformatf("port 3: %0d beats dropped at its full write queue, %0d chunks played with %0d stale words",
+                       env.wrq_overflow_read[3], env.stale_chunks[3], env.stale_words[3]));
     if (env.wrq_overflow_read[3] == 0)
       env.fail("the streaming port never found its write queue full");
-    if (env.stale_chunks[3] > env.wrq_overflow_read[3])
-      env.fail($sformatf("%0d chunks played with a stale word, but only %0d beats counted in WRQ_OVERFLOW[3]",
-                         env.stale_chunks[3], env.wrq_overflow_read[3]));
+    if (env.stale_words[3] > env.wrq_overflow_read[3])
+      env.fail($sformatf("%0d stale words played, but only %0d beats counted in WRQ_OVERFLOW[3]", env.stale_words[3],
+                         env.wrq_overflow_read[3]));
     check_counters(0, '{PORT_FRAMING_ERRORS, PORT_DROP_LATE, PORT_DROP_EARLY, PORT_DROP_MISDIRECTED});
     check_counters(3, '{PORT_FRAMING_ERRORS, PORT_DROP_LATE, PORT_DROP_EARLY, PORT_DROP_MISDIRECTED});
     check_drained(8'hFF);
@@ -1423,9 +1361,7 @@ module lupine_tb;
 
   task automatic test_resets();
     logic [31:0] value;
-    logic [1:0] response;
-    longint issued;
-    longint answered;
+    lupine_access request;
     cycle_limit = 40000;
     bring_up(8'h03, 24);
     connect(0, 1, 1, 2, 16, 0, 16.0);
@@ -1440,20 +1376,16 @@ module lupine_tb;
     env.cfg_reset_held = 1;
     repeat (20)
       @(posedge cfg_clk);
-    side_done = 0;
-    fork
-      begin
-        register_write(port_address(0, PORT_WEIGHT + 12'h024), 12'h155);
-        side_done = 1;
-      end
-    join_none
+    request = env.write_request(port_address(0, PORT_WEIGHT + 12'h024), 12'h155, 4'hF);
+    env.axi_requests.push_back(request);
     repeat (2)
       @(posedge cfg_clk);
     drive_point();
     cfg_rst_n = 1;
     env.cfg_reset_held = 0;
-    while (!side_done)
-      @(posedge core_clk);
+    while (!request.done)
+      @(u_axi.finished);
+    env.judge_write(request);
     register_read(port_address(0, PORT_WEIGHT + 12'h024), value);
     cycles(200);
 
@@ -1487,9 +1419,10 @@ module lupine_tb;
     cycles(4);
     env.framer_running[0] = 0;
     env.framer_running[1] = 0;
-    u_axi.read(TOP_ID, value, response, issued, answered);
-    if (response !== RESPONSE_SLVERR)
-      env.fail($sformatf("read during the core reset answered %b", response));
+    request = env.read_request(TOP_ID);
+    access(request);
+    if (request.response !== RESPONSE_SLVERR)
+      env.fail($sformatf("read during the core reset answered %b", request.response));
     drive_point();
     fab_sync = 1;
     drive_point();
@@ -1499,22 +1432,17 @@ module lupine_tb;
     core_rst_n = 1;
     env.core_reset_held = 0;
     cycles(3);
-    side_done = 0;
-    fork
-      begin
-        u_axi.read(TOP_ID, value, response, issued, answered);
-        if (response !== RESPONSE_OKAY || value !== ID_VALUE)
-          env.fail($sformatf("read at the end of the core reset: %b %h", response, value));
-        side_done = 1;
-      end
-    join_none
+    request = env.read_request(TOP_ID);
+    env.axi_requests.push_back(request);
     env.model.reset_core(env.core_cycle);
     for (int port = 0; port < PORT_COUNT; port++)
       env.route[port].delete();
     env.send_while_down[1] = 1;
     env.inject(1, cell_header(16'd40, 0, port_identifier(1), 2), chunk_data(30, 2, 1), 0);
-    while (!side_done)
-      @(posedge core_clk);
+    while (!request.done)
+      @(u_axi.finished);
+    if (request.response !== RESPONSE_OKAY || request.read_data !== ID_VALUE)
+      env.fail($sformatf("read at the end of the core reset: %b %h", request.response, request.read_data));
     register_read(TOP_SLOT_STATUS, value);
     register_read(TOP_PORT_STATUS, value);
     register_read(TOP_PLAYOUT_DELAY, value);
