@@ -22,7 +22,7 @@ run (see `runs/runs.rst`) and the commit it came from.
 | core clock at the top | 888.9 ps | placed WNS +47.2 ps, TNS 0 (partition by its slow view; macro timing an estimate) | place-2, b104882 |
 | hold | 0 ps | partition +20.3 ps, top +15.1 ps at placement, before any repair | place-2, b104882 |
 | partition within 5% of the period at placement | WNS >= -44 ps | +38.5 ps | place-2, b104882 |
-| port throughput (lowest port, either direction) | >= 104.7 Gb/s | 104.79 Gb/s, no chunk lost, no AIS (RTL, sign-off bench check) | bench check, testbench of the commit after 37169b8 |
+| port throughput (lowest port, either direction) | >= 104.7 Gb/s | 104.79 Gb/s, no chunk lost, no AIS (RTL, sign-off bench check) | bench check, 52e0f14 |
 | testbench runs | 12 of 12 pass | 12 pass, 88 s per level including the build | bench check, same commit |
 | partition cells | about 22,000 | 42,109 synthesized at CHANNELS = 16 (1,417 inferred clock gates) | synthesis, b104882 |
 | top's own cells | about 20,000 | 32,362 synthesized | synthesis, b104882 |
