@@ -57,7 +57,7 @@ bench-port:
 	$(SIGNOFF) run signoff/lupine_port.toml --only lock,design,bench
 
 bench-sar:
-	$(SIGNOFF) run signoff/lupine_sar.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/lupine_sar.toml --only lock,design,bench,mutants
 
 # the landing check, one step after another, which .ci/run runs in lanes side by side
 ci: bench-port bench-sar place-port synth-sar equiv-port check-placed-port early-port early-sar
