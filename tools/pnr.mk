@@ -23,10 +23,9 @@ run_pnr = mkdir -p $(@D)/reports $(@D)/logs && \
 
 $(port_dir)/%: NETLIST = $(PORT_NETLIST)
 $(port_dir)/%: SDC = $(PORT_SDC)
-$(sar_dir)/%: NETLIST = $(SAR_NETLIST)
-$(sar_dir)/%: SDC = $(SAR_SDC)
-$(sar_dir)/%: LEFS = $(MACRO_LEF) $(port_dir)/lupine_port.lef
-$(sar_dir)/%: LIBS = $(MACRO_LIB) $(port_dir)/lupine_port_slow.lib
+# not inherited from a top target that needs the partition
+$(port_dir)/%: LEFS =
+$(port_dir)/%: LIBS =
 
 $(port_dir)/1_floorplan.odb: flow/lupine_port/floorplan.tcl flow/lupine_port/setup.tcl $(flow_lib) $(PORT_NETLIST) $(PORT_SDC)
 	$(run_pnr)
@@ -51,30 +50,14 @@ $(port_dir)/lupine_port_fast.lib: private VIEW_CORNER = fast
 $(PORT_VIEWS_ALL): private STAGE_ENV = VIEW_CORNER=$(VIEW_CORNER)
 $(PORT_VIEWS_ALL): private LOG_SUFFIX = _$(VIEW_CORNER)
 
-$(sar_dir)/1_floorplan.odb: flow/lupine_sar/floorplan.tcl flow/lupine_sar/setup.tcl $(flow_lib) $(SAR_NETLIST) $(SAR_SDC) \
-		$(port_dir)/lupine_port.lef $(port_dir)/lupine_port_slow.lib
-	$(run_pnr)
-$(sar_dir)/2_power.odb: flow/lupine_sar/power.tcl $(sar_dir)/1_floorplan.odb
-	$(run_pnr)
-$(sar_dir)/3_global.odb: flow/lupine_sar/global.tcl $(sar_dir)/2_power.odb
-	$(run_pnr)
-$(sar_dir)/4_scan.odb: flow/lupine_sar/scan.tcl $(sar_dir)/3_global.odb
-	$(run_pnr)
-$(sar_dir)/5_place.odb: flow/lupine_sar/place.tcl $(sar_dir)/4_scan.odb
-	$(run_pnr)
-
 # pictures and the placement check read the DEF in OpenROAD itself
 %_place.png: %_place.odb flow/lib/image.tcl
 	printf 'source flow/lib/kit.tcl\nsource flow/lib/image.tcl\nsave_layout_image %s %s "%s"\n' \
 		$*_place.def $@ "$(abspath $(LEFS))" | PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: place-port place-sar check-placed-port check-placed-sar
+.PHONY: place-port check-placed-port
 place-port: $(port_dir)/5_place.odb $(port_dir)/5_place.png $(PORT_VIEWS_ALL)
-place-sar: $(sar_dir)/5_place.odb $(sar_dir)/5_place.png
 
 check-placed-port: $(port_dir)/5_place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DESIGN=lupine_port CHECK_DEF=$(port_dir)/5_place.def CHECK_LEFS="" \
 		openroad -no_init -exit scripts/check_placed.tcl
-check-placed-sar: $(sar_dir)/5_place.odb
-	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DESIGN=lupine_sar CHECK_DEF=$(sar_dir)/5_place.def \
-		CHECK_LEFS="$(MACRO_LEF) $(port_dir)/lupine_port.lef" openroad -no_init -exit scripts/check_placed.tcl
