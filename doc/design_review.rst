@@ -178,38 +178,40 @@ specification unless another document is named. Runs are tests of the top testbe
      - Column i holds banks i and 4 + i (Band cut).
      - top global route with no overflow at the band
    * - SZ-6
-     - high, open
+     - high
      - The bound of SZ-3 does not keep legal traffic correct. In ``bankstress`` a link that pauses before every
        beat, against one that streams, fills a write queue: 261 beats were dropped and counted in WRQ_OVERFLOW,
        and 194 stale words were played. The partition cannot see a beat that the top drops, so the cell is
        played as good.
-     - Not fixed yet. The fix in view writes each beat only in a cycle whose beat phase equals its position j.
-       All ports then write position j in the same cycle, which by the bank mapping falls on distinct banks, so
-       no arbitration is needed and the wait of a beat is bounded by a few cycles, from which the queue depth,
-       the guards and the D range follow anew.
-     - ``bankstress`` (passes while stale words stay within WRQ_OVERFLOW, the stated outcome until the fix)
+     - One write queue per port and bank, a store of 2 beats behind the port's queue register, each bank
+       choosing round-robin among the four queues that feed it (M-5), so a beat waits only for its own bank. W = 6, G3 = 3, G = 4 and D from 4 to 31 replace the
+       bound of SZ-3. No queue fills under the fabric contract, and a beat that finds its queue full is still
+       dropped and counted in WRQ_OVERFLOW as a defence (Write queue and worst wait W, Playout window, guards and
+       delay).
+     - ``bankstress`` (a pausing link against a streaming one and the four-port worst case, no WRQ_OVERFLOW and
+       no stale word)
    * - M-1
-     - high, open
+     - high
      - Link message model. After its own reset the sender reloads 32 credits because ``ftx_up`` is still high, while its old cell is still in flight, so credits are no longer conserved.
-     - Not fixed yet. The sender reloads only once ``ftx_up`` and its own ``frx_up`` are both high after a reset, and restarts are edge-triggered (a level-coupled restart deadlocks in the model).
-     - message model; a ``linkreset`` case to be added
+     - The credit counter loads 32 once per rise of ``ftx_up`` or once after the port's reset, and only in a cycle in which ``ftx_up`` and the port's own ``frx_up`` are both high. Until then it stays 0 and ignores credits. Restarts are edge-triggered, since a level-coupled restart deadlocks in the model (Link reset).
+     - message model; bench: linkreset
    * - M-2
-     - high, open
+     - high
      - Link message model. Nothing restarts a receiver when the far port goes down, so its entries and credit count outlive the far end's restart.
-     - Not fixed yet. A fall of ``ftx_up`` restarts the port's receiver, and no credit is returned while ``frx_up`` is low.
-     - message model; a ``linkreset`` case to be added
+     - A fall of ``ftx_up`` restarts the port's receiver. ``frx_up`` falls, the open cell is abandoned, pending credits are discarded and no credit is returned while ``frx_up`` is low. Stored entries are still played and freed at their playout (Link reset, Credits).
+     - message model; bench: linkreset
    * - M-3
-     - high, open
+     - high
      - Link message model. ``frx_up`` rises right after a reset while cells or credits of the old link are still in flight.
-     - Not fixed yet. ``frx_up`` rises only when every entry is free and a quiet time longer than the link round trip has passed.
-     - message model; a ``linkreset`` case to be added
+     - ``frx_up`` rises only when every entry is free and Q = 32 quiet cycles have passed since the last reset release, restart, received beat, freed entry or sent credit. Q exceeds the link round trip with the sampling at both ends, and each level of ``frx_up`` lasts at least Q cycles (Link reset).
+     - message model; bench: linkreset
    * - M-4
      - low
      - Link message model. The later beats of a cell dropped at beat 0 are counted as FRAMING_ERRORS.
-     - Not fixed yet. They belong to a dropped cell and are not counted as framing errors.
-     - message model
+     - A cell dropped at beat 0 stays open as a discarded cell until its last beat, and its later beats are neither written nor counted as framing errors (Receive and write).
+     - message model; bench: linkreset
    * - M-5
-     - high, open
+     - high
      - Egress pipeline model. With one write FIFO per port, two ports with one-cycle pauses inside cells make one queue grow by a beat every two cycles, and a queue of 8 overflows after about 20 cycles (the cause of SZ-6).
-     - Not fixed yet. One queue of 2 beats per port and bank, each bank's round robin choosing among those queues. The model found W = 2 for two ports and W = 6 for the four ports of a half (found by a hand run of 519 s, outside ``make model``), which gives G3 = 3 and G = 4. The playout decision must sample the entry in cycle 4c, and the macro reads before it writes at one edge.
+     - One queue of 2 beats per port and bank, each bank's round robin choosing among those queues (Write queue and worst wait W). The model found W = 2 for two ports and W = 6 for the four ports of a half (found by a hand run of 519 s, outside ``make model``), which gives G3 = 3, G = 4 and D from 4 to 31. The playout decision samples the entry in cycle 4c, and the macro reads before it writes at one edge (Playout window, guards and delay).
      - pipeline model; ``bankstress``

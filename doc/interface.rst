@@ -131,12 +131,12 @@ Partition ports
      - in
      - 1
      - core_clk
-     - one credit returned per cycle high
+     - one credit returned per cycle high, ignored until the count is loaded
    * - ``ftx_up``
      - in
      - 1
      - core_clk
-     - far receiver is up
+     - far receiver is up. A rise loads 32 credits, a fall restarts this port's receiver
    * - ``frx_valid``, ``frx_first``
      - in
      - 1, 1
@@ -151,12 +151,12 @@ Partition ports
      - out
      - 1
      - core_clk
-     - one credit returned per cycle high
+     - one credit returned per cycle high, never while ``frx_up`` is low
    * - ``frx_up``
      - out
      - 1
      - core_clk
-     - this receiver is up
+     - this receiver is up, with all entries free at each rise
    * - ``wr_valid``
      - out
      - 1
@@ -371,7 +371,8 @@ Receiving
 The link may pause between cells and inside a cell, and keeps the beats of a cell in order. A beat with
 ``frx_first`` opens a cell, and an unfinished earlier cell is abandoned (freed if it claimed an entry, credited,
 counted in FRAMING_ERRORS). A beat without ``frx_first`` while no cell is open is discarded and counted in
-FRAMING_ERRORS, without a credit. The window of beat 0 and beat 3 uses the slot pins in the cycle in which that beat
+FRAMING_ERRORS, without a credit. A cell dropped at beat 0 (late, early or duplicate) stays open until its last
+beat, and its later beats are discarded without a count in FRAMING_ERRORS. The window of beat 0 and beat 3 uses the slot pins in the cycle in which that beat
 is on the ``frx`` pins. The outcomes are given in the specification (Receive and write, Playout).
 
 Credits and link state
@@ -384,22 +385,37 @@ Credits and link state
      - Rule
    * - ``ftx_credit``
      - each cycle high returns one credit. The counter (0 to 32) saturates at 32 and counts CREDIT_OVERFLOW.
-       Pulses are ignored while ``ftx_up`` is low
-   * - ``ftx_up``
-     - while low the block launches nothing (active phases count NO_CREDIT) and its counter is 0. In the first
-       cycle in which it is seen high the counter loads 32, and an ``ftx_credit`` pulse in that cycle is ignored.
-       A cell already started when it falls finishes its four beats
+       Pulses are ignored while the counter is not loaded, and in the cycle in which it loads
+   * - ``ftx_up`` low
+     - low on the pins in cycle k: no launch decision from cycle k + 1 on sends a cell, and the counter is 0 from
+       cycle k + 2 (active phases count NO_CREDIT). A cell already started finishes its four beats. The counter
+       is armed for one load
+   * - counter load
+     - the counter is armed by the port's reset and by ``ftx_up`` low. Armed, it loads 32 in the first cycle x
+       in which ``ftx_up`` was high on the pins in cycle x - 1 and ``frx_up`` is high on the pins in cycle x, and
+       holds 32 from cycle x + 1. A level of ``ftx_up`` without a new rise never loads it again
    * - launch
      - a cell leaves only when the counter is above 0 at its launch decision, and it takes one credit
    * - ``frx_credit``
-     - one pulse per received cell, when its entry is freed or when it is dropped, at most one pulse per cycle.
-       A credit is on the pins at most (credits pending + 3) cycles after its event
-   * - ``frx_up``
-     - low while the port is in reset and for at least 32 cycles after, then high with all entries free. Each rise
-       stands for 32 credits. Beats that arrive while it is low are discarded without a credit
+     - one pulse per received cell, when its entry is freed or when it is dropped, at most one pulse per cycle,
+       and only while ``frx_up`` is high. A credit is on the pins at most (credits pending + 3) cycles after its
+       event. Credits pending when ``frx_up`` falls and credits of events while it is low are discarded
+   * - ``frx_up`` fall
+     - low while the port is in reset. ``ftx_up`` low on the pins in cycle k restarts the receiver: ``frx_up`` is
+       low on the pins from cycle k + 2, or from cycle R + 33 if it rose in cycle R and k + 2 is earlier. Beats
+       on the ``frx`` pins from the cycle two cycles before ``frx_up`` is low are discarded without a credit and
+       without a count, the open cell is abandoned, and its claimed entry stays ``receiving`` until its playout.
+       Stored entries are played and freed as usual
+   * - ``frx_up`` rise
+     - only with all 32 entries free and after Q = 32 quiet cycles: high no earlier than cycle R0 + 33 for a
+       reset released in cycle R0 (first cycle out of reset), m + 35 for the last beat on the ``frx`` pins in
+       cycle m (beats while it is low count too), and k + 35 for a restart on ``ftx_up`` low in cycle k. Entries
+       freed and credits sent also restart the count. The rise never waits for ``ftx_up``. Each rise stands for
+       32 credits
    * - neighbour
      - the far transmitter sends nothing while our ``frx_up`` is low, sets its count to 0 when it falls and to 32
-       when it rises. The link latency each way, pin to pin with the neighbour's registers, is at most 12 cycles
+       on a rise seen while its own receiver is up. The far receiver restarts when our ``frx_up`` falls. The link
+       latency each way, pin to pin with the neighbour's registers, is at most 12 cycles
    * - first flag
      - after a link reset a cell is taken only from a beat with the first flag
 
@@ -412,8 +428,9 @@ cell after it is abandoned, for framing errors, or for beats 1 to 3 of an idle c
 its checks give, because a failing cell's entry is freed and the word is never played. There is at most one write
 per cycle. The top writes the
 beat into bank {p[2], (p[1:0] + ``wr_pos``) mod 4} at word {p[1:0], ``wr_entry``} at edge m + 6 when the bank is
-free, or up to W cycles later. A beat that finds the port's write queue full (8 beats) is dropped and counted in
-WRQ_OVERFLOW[p].
+free, or up to W cycles later. Each port has a queue register and, for each bank of its half, a store of 2 beats
+behind it. A beat whose store is full is dropped and counted in WRQ_OVERFLOW[p]. Under the fabric contract no store
+fills.
 
 For the playout of ps = c - D with a valid data cell in an active phase, ``rd_valid`` is on the pins in cycles
 4c + 4 + j for j = 0 to 3, with ``rd_pos`` = j and ``rd_entry`` = ps mod 32. The top returns the word on
@@ -551,7 +568,8 @@ their reset values after every provisioning. Counters are read-only, count from 
      - FRAMING_ERRORS
      - RO
      - 0
-     - stray fabric beats and abandoned cells
+     - stray fabric beats and abandoned cells. The later beats of a cell dropped at beat 0, and beats discarded
+       while ``frx_up`` is low, are not counted
    * - 0x024 to 0x038
      - DROP_LATE, DROP_EARLY, DROP_DUPLICATE, DROP_CRC, DROP_MISDIRECTED, DROP_STALE
      - RO
@@ -599,12 +617,13 @@ Where requests meet
    * - Meeting
      - Outcome
    * - two ports' writes on one bank in one cycle
-     - round-robin grant per bank over its four ports, the other beats wait in their queues, at most W cycles for
-       a beat that entered its queue. Order between ports is free
+     - round-robin grant per bank over the four ports' queues for that bank, the other beats wait in their
+       queues, at most W cycles for a beat that entered its queue. Order between ports is free
    * - read and write on one bank in one cycle
      - no conflict, separate macro ports
    * - read and write of one word in one cycle
-     - cannot happen for a cell inside the window, the guards keep every write before its read
+     - cannot happen for a cell inside the window, the guards keep every write before its read. The macro
+       returns the old word
    * - a second cell for an occupied entry
      - dropped and credited, DROP_DUPLICATE. The first cell keeps the entry
    * - playout decision and beat-3 result on one entry in one cycle
@@ -624,8 +643,10 @@ Where requests meet
      - SLVERR from the top, the partition sees nothing
    * - AXI read and write pending together
      - the write first (see AXI4-Lite)
-   * - ``ftx_credit`` pulse in the cycle ``ftx_up`` is first seen high
+   * - ``ftx_credit`` pulse in the cycle in which the counter loads
      - ignored, the counter loads 32
+   * - fall of ``ftx_up`` less than Q cycles after a rise of ``frx_up``
+     - the receiver restarts when ``frx_up`` has been high for Q = 32 cycles
    * - an empty flag in the cycle of a beat 0
      - the empty answers the earlier request
 
@@ -652,7 +673,7 @@ Resets at the pins
        cycle are ignored
    * - port reset (removal, or provisioning before release)
      - port p's fabric, ``wr``, ``rd`` and ``csr`` outputs low, ``fab_rx<p>_up`` low
-     - accepts configuration in the first cycle, ``frx_up`` rises 32 cycles or more later, framer flush as above
+     - accepts configuration in the first cycle, ``frx_up`` rises 33 cycles or more later, framer flush as above
 
 Provisioning and removal
 ------------------------
@@ -664,7 +685,7 @@ writes PORT_ID, IMP_COUNT, the connection table, the egress calendar and EG_WEIG
 shows both links up and no flush pending, and the first active phase has been reached.
 
 To remove port p, software may first clear its table entries, then writes PORT_PROVISION with bit p clear. The
-top asserts the port's reset and clears active[p] at once, waits until the port's write queue is empty and no
+top asserts the port's reset and clears active[p] at once, waits until the port's write queues are empty and no
 configuration access to it is outstanding, and closes the gate. busy[p] is set until the gate is closed. The
 port's configuration is lost, and its neighbours see ``frx_up`` fall.
 
@@ -692,4 +713,4 @@ Latencies for the testbench
    * - PORT_PROVISION bit set
      - port reset released 8 cycles after the gate opens
    * - port reset released
-     - ``frx_up`` high no earlier than 32 cycles later
+     - ``frx_up`` high no earlier than 33 cycles later, and 35 cycles after the last ``frx`` beat

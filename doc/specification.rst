@@ -259,7 +259,8 @@ cell therefore means a lost, late or corrupt one. When the contract is broken th
    * - cell sent without a credit
      - received as usual. Its credit saturates the far counter, which counts CREDIT_OVERFLOW
    * - beats without a first beat, or a cell cut short by a new first beat
-     - discarded and counted in FRAMING_ERRORS. A cut-short cell frees its entry and is credited
+     - discarded and counted in FRAMING_ERRORS. A cut-short cell frees its entry and is credited. The later beats
+       of a cell dropped at beat 0 are not framing errors (see Receive and write)
 
 Egress
 ------
@@ -272,6 +273,10 @@ header and computes the playout slot ps = slot_count - D of that cycle and delta
 late if delta < G or delta >= 2^15 and early if 32 <= delta < 2^15. Otherwise it claims entry e = s mod 32 if
 that entry is free. The entry becomes ``receiving`` with tag s[15:5] and f, the beat phase of beat 0's cycle. Beat
 b of the cell is written at position j = (f + b) mod 4 of entry e. An idle cell writes beat 0 only.
+
+A cell dropped at beat 0 (late, early or duplicate) is credited at once and stays open as a discarded cell until
+its last beat. Its beats 1 to 3 are not written and are not framing errors. Only a beat without ``frx_first``
+while no cell is open at all is a framing error.
 
 At beat 3 the CRC is checked, the destination is compared with PORT_ID, and lateness is checked again with delta3
 = s - (slot_count - D) of beat 3's cycle. The cell is late if delta3 < G3 or delta3 >= 2^15. A good cell makes the entry ``valid-data`` or ``valid-idle``.
@@ -361,6 +366,16 @@ first read of the entry is the macro read at edge 4c + 6 for ``rd_valid`` in cyc
 exceed 4c + 5. Beat 3 in slot c3 = c - G3 is at worst in its last cycle, m3 = 4(c - G3) + 3, which gives 4 G3 >=
 W + 4. The beat-3 result is in the entry state from cycle m3 + 2, well before the decision in cycle 4c.
 
+The decision samples the entry exactly in cycle 4c. The relation is safe but not tight. With two ports (W = 2)
+the egress pipeline model plays no stale word even at G3 = 1, below the relation, because a beat 3 in the last
+cycle of slot c - 1 is not yet in the entry state at the decision and so counts as late. With the decision moved
+to cycle 4c + 1 and the reads left in cycles 4c + 4 + j, the same model plays a stale word at G3 = 1. A change of
+the decision cycle or of the read cycles therefore needs G3 derived anew.
+
+A read and a write of one macro word at one edge return the old word, because the macro reads before it writes.
+Within the window a played word never meets its own write at one edge, since every write of a played cell lands at
+least one edge before the read.
+
 .. list-table:: Window
    :header-rows: 1
 
@@ -368,31 +383,31 @@ W + 4. The beat-3 result is in the entry state from cycle m3 + 2, well before th
      - Value
      - Derivation
    * - W
-     - 31 cycles
-     - 4N - 1 with write queue depth N = 8 (see Write queue)
+     - 6 cycles
+     - worst wait at a bank with a write queue per port and bank (see Write queue)
    * - G3, late guard at beat 3
-     - 9 slots
+     - 3 slots
      - 1 + ceil(W / 4)
    * - G, late guard at beat 0
-     - 10 slots
+     - 4 slots
      - G3 + 1, so that a contiguous cell accepted at beat 0 also passes at beat 3, one slot later at most
    * - accepted delta at beat 0
-     - 10 to 31
-     - 22 slots
+     - 4 to 31
+     - 28 slots
    * - fabric skew allowance
-     - 21 slots (74.7 ns)
+     - 27 slots (96.0 ns)
      - 31 - G, the spread of beat-0 arrival slots of cells launched together
    * - D_MIN
-     - 10
+     - 4
      - G, since below it not even a cell with no fabric latency is accepted
    * - D_MAX
      - 31
      - the largest D at which a cell with no fabric latency is not early, so the fabric needs no minimum latency
 
-The 32 slots of the window are thus the 22 accepted values of delta, which hold 21 slots of fabric skew, and the
-guard of 10 slots. The guard (40 cycles) covers the phase of beat 0 (3 cycles), beats 1 to 3 (3), the write
-budget and the worst wait (37), and one cycle so that the write comes strictly first, less the 6 cycles from the
-decision to the first read, with 2 cycles to spare. D is chosen by the user as the fabric's worst latency in slots plus G,
+The 32 slots of the window are thus the 28 accepted values of delta, which hold 27 slots of fabric skew, and the
+guard of 4 slots. The guard (16 cycles) covers the phase of beat 0 (3 cycles), beats 1 to 3 (3), the write
+budget and the worst wait (12), and one cycle so that the write comes strictly first, less the 6 cycles from the
+decision to the first read, with 3 cycles to spare. D is chosen by the user as the fabric's worst latency in slots plus G,
 within D_MIN to D_MAX. An entry freed in cycle 4c can be claimed by the cell of slot ps + 32 from slot c + 1 on,
 whose first write edge, at 4c + 10 or later, follows the last read edge of slot ps at 4c + 9.
 
@@ -414,7 +429,9 @@ Credits
 
 One credit is returned on ``frx_credit`` for every received cell, when its entry is freed or at the moment it is
 dropped, for any reason. A counter of pending credits (0 to 32) emits at most one pulse per cycle. Beats that are
-not part of a cell (framing errors) return nothing.
+not part of a cell (framing errors) return nothing. No credit is returned while ``frx_up`` is low. The credits
+pending when it falls, and those of cells freed or dropped while it is low, are discarded, because the far
+transmitter reloads its full count on the next rise (see Link reset).
 
 Egress FIFO and calendar rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -477,18 +494,42 @@ Write queue and worst wait W
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The fabric may pause inside a cell. A beat after a pause keeps its position but arrives in a later phase, and it
-can then meet another port's beat at a bank. Each bank grants one port per cycle, round-robin over its four ports,
-and each port has a first-in first-out write queue of N = 8 beats at the top. A beat at the head of its queue
-waits at most three cycles, one for each other port of its half.
+can then meet another port's beat at a bank. Each port therefore has one write queue at the top for each bank of
+its half. Every beat enters the port's queue register at edge m + 4. Behind it each queue has a store of two beats,
+which takes the beat at edge m + 5 unless the bank grants it from the queue register in that cycle. The head of a
+queue is the oldest beat of its store, or the beat in the queue register when the store is empty. Each bank grants
+one of the four queues that feed it per cycle, round-robin over the ports of its half, and loads its grant and data
+register at edge m + 5 or later. All writes of one word pass through one queue, so they land in the order of their
+arrival. The stores are written only from registers of the top, so that their enables become clock gates.
 
-The wait of a beat in the queue is not bounded by the link's behaviour alone. Take port 0 of a half pausing one
-cycle before every beat while port 3 streams contiguous cells. They meet at a bank every other cycle, and the bank
-pointer, which has just served port 3 at that bank, favours port 0 every time. Port 3 gets half its write rate, and
-an unlimited queue would grow without end. The queue depth therefore sets the bound. Each beat ahead of a beat holds the head
-for at most four cycles (three losses and a grant), so a beat that enters the queue is written within **W = 4N - 1
-= 31** cycles of its no-contention time. A beat that finds its queue full is dropped and counted in
-WRQ_OVERFLOW[p]. The partition does not see the drop, so the cell is played with one stale word. Without pauses
-inside cells the queues never hold more than the beat in flight.
+One first-in first-out queue per port would not bound the wait. Take port 0 of a half pausing one cycle before
+every beat while port 3 streams contiguous cells. They meet at a bank every other cycle, and the bank pointer,
+which has just served port 3 at that bank, favours port 0 every time. Port 3's later beats, bound for free banks,
+then wait behind the head of its queue, port 3 is written at half its rate, and its queue grows by a beat every
+other cycle. With a queue per port and bank a beat waits only for its own bank, and the wait is bounded by what the
+four ports of a half can send to one bank.
+
+The banks do not interact, so one bank with the four ports of its half, each sending cells with pauses anywhere,
+gives the worst wait. The egress pipeline model, reduced by hand to one bank and its four ports, finds **W = 6**
+cycles past the no-contention edge m + 6, with at most two beats in any queue counting the newest, and shows that a
+bound of 5 is exceeded. The worst case puts eight beats on one bank within seven cycles. Below, one character is one cycle on
+the ``frx`` pins, cycle 0 is in phase 0, F is a beat 0, b a later beat of the same cell and a dot a cycle without a
+beat::
+
+   cycle    0123456789012345
+   port 0   ........FbbbF...
+   port 1   ......F.bbbF....
+   port 2   ..........FbbbF.
+   port 3   ..F...bbbF......
+
+Bank 0 of the half receives the beats of cycles 8 (ports 0, 1 and 3), 9 (port 3), 10 (port 2), 11 (port 1), 12
+(port 0) and 14 (port 2). When the bank last served port 3 before cycle 8, the beat 0 of port 3 from cycle 9 is
+granted last and written at edge 21, six cycles after its no-contention edge 15.
+
+A beat in the queue register whose store already holds two beats is dropped and counted in WRQ_OVERFLOW[p]. This
+cannot happen under the fabric contract. With at most two beats in a queue counting the newest, a store holds at
+most one beat when a new beat for its bank arrives, and the queue register adds one place to the model's queue. The
+drop is a defence only. The partition does not see it, and the cell would be played with one stale word.
 
 Read path
 ~~~~~~~~~
@@ -536,7 +577,7 @@ the top.
    * - port reset of port p
      - port p's core side, entries freed, tag queue and counters cleared
      - a link reset of both fabric links (see Link reset), the line side resets and flushes its framer, the top
-       masks the port's outputs and drains its write queue. The other ports are not affected
+       masks the port's outputs and drains its write queues. The other ports are not affected
 
 The band (reorder buffer, crossbar and read path) has its own reset, held while its gate is closed.
 
@@ -563,14 +604,29 @@ handshake is in the interface.
 Link reset
 ~~~~~~~~~~
 
-A port reset is a link reset of both its fabric links, and the link-state wires tell the neighbours. ``frx_up``
-is low while the port is in reset and for at least 32 cycles after its reset ends, and then rises with all 32
-entries free. Each rise of ``frx_up`` stands for 32 credits, and the far transmitter reloads its count to 32. On
-the ingress side the ``ftx`` credit counter is 0 while ``ftx_up`` is low and loads 32 in the first cycle
-``ftx_up`` is seen high. Both ends therefore restart at 32 credits with an empty far buffer. The link latency
-contract (12 cycles at most each way) lets every beat sent before the far end saw ``frx_up`` low arrive while it is
-still low, where it is discarded without a credit. After a link reset a cell is taken only from a beat with the
-first flag.
+A port reset is a link reset of both its fabric links, and the link-state wires tell the neighbours. A fall of
+``ftx_up`` is a link reset of the port's receiver, whatever its cause at the far end. Every restart is started by
+an edge and never waits for the level of the other wire, because two ends that each wait for the other's level
+wait for ever.
+
+``frx_up`` is low while the port is in reset. When the receiver restarts on a fall of ``ftx_up``, ``frx_up``
+falls, the open cell is abandoned, and the credits pending are discarded. While ``frx_up`` is low the fabric beats
+are discarded and no credit is returned, but the entries already stored are still played and freed at their
+playout, without a credit. ``frx_up`` rises only when all 32 entries are free and Q = 32 quiet cycles have passed since the last of
+the reset release, the restart, a beat on the ``frx`` pins, an entry freed and a credit sent. Q exceeds the
+round trip of the link latency contract (12 cycles at most each way) plus the sampling of the wires at both
+ends, so every beat and credit of the old link has arrived before the rise. Each level of ``frx_up`` lasts at
+least Q cycles. A fall of ``ftx_up`` that comes less than Q cycles after a rise of ``frx_up`` restarts the
+receiver Q cycles after the rise. Only a reset cuts a high level short.
+
+The ``ftx`` credit counter is 0 while ``ftx_up`` is low. It loads 32 once per rise of ``ftx_up``, or once after
+the port's reset, in the first cycle in which ``ftx_up`` and the port's own ``frx_up`` are both seen high. Until
+then nothing is launched (active phases count NO_CREDIT) and ``ftx_credit`` pulses are ignored. After a port
+reset the port's own ``frx_up`` stays low for longer than the round trip, so the far receiver has seen it fall and
+has restarted before the counter can load, and a level of ``ftx_up`` left from before the reset never stands for
+a new link. Each rise of ``frx_up`` therefore stands for 32 credits, both ends restart at 32 credits with an
+empty far buffer, and no more than 32 cells are ever outstanding. After a link reset a cell is taken only from a
+beat with the first flag.
 
 No transfer in reset
 ~~~~~~~~~~~~~~~~~~~~

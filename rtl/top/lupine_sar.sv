@@ -256,8 +256,8 @@ module lupine_sar (
   output logic         fab_rx7_up
 );
 
-  // beats per write queue
-  localparam int QUEUE_DEPTH = 8;
+  // beats stored per port and bank behind the port's queue register
+  localparam int QUEUE_DEPTH = 2;
 
   // registers from the slot counter to the partition pins
   localparam int BROADCAST_DEPTH = 2;
@@ -330,13 +330,16 @@ module lupine_sar (
   logic [7:0]        slot_aligned;
   logic [7:0][5:0]   slot_delay;
 
-  logic [7:0]        head_valid;
-  logic [7:0][1:0]   head_bank;
-  logic [7:0][4:0]   head_entry;
-  logic [7:0][127:0] head_data;
-  logic [7:0]        pop;
-  logic [7:0]        queue_overflow;
-  logic [7:0][3:0]   bank_grant;
+  logic [7:0][3:0]        queue_valid;
+  logic [7:0][3:0][4:0]   queue_entry;
+  logic [7:0][3:0][127:0] queue_data;
+  logic [7:0][3:0]        pop;
+  logic [7:0]             queue_overflow;
+  logic [7:0][3:0]        head_valid;
+  logic [7:0][3:0][4:0]   head_entry;
+  logic [7:0][3:0][127:0] head_data;
+  logic [7:0][3:0]        bank_grant;
+
   logic [7:0]        write_enable;
   logic [7:0][6:0]   write_address;
   logic [7:0][127:0] write_data;
@@ -691,7 +694,7 @@ module lupine_sar (
     .queue_overflow (queue_overflow)
   );
 
-  // write queues and read returns, one per port
+  // write queues, four per port, and read returns
   for (genvar port = 0; port < 8; port++) begin : gen_port
     sar_write_queue #(
       .PORT  (port),
@@ -704,10 +707,9 @@ module lupine_sar (
       .wr_pos      (wr_pos[port]),
       .wr_entry    (wr_entry[port]),
       .wr_data     (wr_data[port]),
-      .head_valid  (head_valid[port]),
-      .head_bank   (head_bank[port]),
-      .head_entry  (head_entry[port]),
-      .head_data   (head_data[port]),
+      .head_valid  (queue_valid[port]),
+      .head_entry  (queue_entry[port]),
+      .head_data   (queue_data[port]),
       .pop         (pop[port]),
       .empty       (queue_empty[port]),
       .overflow    (queue_overflow[port])
@@ -727,27 +729,26 @@ module lupine_sar (
 
   assign read_valid = rd_valid & port_active;
 
-  // a port's head waits for one bank only, so any grant of its half pops it
+  // queue k of port p feeds bank {p[2], k} as its port p mod 4
   always_comb begin
-    for (int port = 0; port < 8; port++) begin
-      pop[port] = 1'b0;
-      for (int bank = 4 * (port / 4); bank < 4 * (port / 4) + 4; bank++) begin
-        pop[port] = pop[port] | bank_grant[bank][port % 4];
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int port = 0; port < 4; port++) begin
+        head_valid[bank][port] = queue_valid[4 * (bank / 4) + port][bank % 4];
+        head_entry[bank][port] = queue_entry[4 * (bank / 4) + port][bank % 4];
+        head_data[bank][port] = queue_data[4 * (bank / 4) + port][bank % 4];
+        pop[4 * (bank / 4) + port][bank % 4] = bank_grant[bank][port];
       end
     end
   end
 
   // arbitration and read select at each bank, over the four ports of its half
   for (genvar bank = 0; bank < 8; bank++) begin : gen_bank
-    sar_write_arbiter #(
-      .BANK (bank)
-    ) u_write_arbiter (
+    sar_write_arbiter u_write_arbiter (
       .clk           (band_clock),
       .reset_n       (band_active),
-      .head_valid    (head_valid[4 * (bank / 4) +: 4]),
-      .head_bank     (head_bank[4 * (bank / 4) +: 4]),
-      .head_entry    (head_entry[4 * (bank / 4) +: 4]),
-      .head_data     (head_data[4 * (bank / 4) +: 4]),
+      .head_valid    (head_valid[bank]),
+      .head_entry    (head_entry[bank]),
+      .head_data     (head_data[bank]),
       .grant         (bank_grant[bank]),
       .write_enable  (write_enable[bank]),
       .write_address (write_address[bank]),

@@ -1,5 +1,5 @@
 module sar_registers #(
-  parameter logic [5:0] DELAY_MIN   = 6'd10,
+  parameter logic [5:0] DELAY_MIN   = 6'd4,
   parameter logic [5:0] DELAY_MAX   = 6'd31,
   parameter logic [5:0] DELAY_RESET = 6'd16
 ) (

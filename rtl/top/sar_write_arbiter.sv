@@ -1,10 +1,7 @@
-module sar_write_arbiter #(
-  parameter int BANK = 0
-) (
+module sar_write_arbiter (
   input  logic              clk,
   input  logic              reset_n,
   input  logic [3:0]        head_valid,
-  input  logic [3:0][1:0]   head_bank,
   input  logic [3:0][4:0]   head_entry,
   input  logic [3:0][127:0] head_data,
   output logic [3:0]        grant,
@@ -13,25 +10,16 @@ module sar_write_arbiter #(
   output logic [127:0]      write_data
 );
 
-  localparam logic [1:0] INDEX = BANK[1:0];
-
-  logic [3:0]   request;
   logic [1:0]   last;
   logic [1:0]   selected_port;
   logic [4:0]   selected_entry;
   logic [127:0] selected_data;
 
-  always_comb begin
-    for (int port = 0; port < 4; port++) begin
-      request[port] = head_valid[port] && (head_bank[port] == INDEX);
-    end
-  end
-
-  // round robin, the port after the last grant first
+  // round robin over the ports' queues for this bank, the port after the last grant first
   always_comb begin
     grant = '0;
     for (int step = 4; step >= 1; step--) begin
-      if (request[last + 2'(step)]) begin
+      if (head_valid[last + 2'(step)]) begin
         grant = '0;
         grant[last + 2'(step)] = 1'b1;
       end
@@ -56,8 +44,8 @@ module sar_write_arbiter #(
       write_enable <= 1'b0;
       last <= '0;
     end else begin
-      write_enable <= |request;
-      if (|request) begin
+      write_enable <= |head_valid;
+      if (|head_valid) begin
         last <= selected_port;
       end
     end
