@@ -1,6 +1,6 @@
 module egress_receive #(
-  parameter int LATE_GUARD  = 10,
-  parameter int FINAL_GUARD = 9
+  parameter int LATE_GUARD  = 4,
+  parameter int FINAL_GUARD = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -14,6 +14,7 @@ module egress_receive #(
   input  logic         slot_aligned,
   input  logic [5:0]   slot_delay,
   input  logic [6:0]   port_id,
+  input  logic         restart,
 
   input  logic [31:0]  entry_occupied,
   output logic         claim_valid,
@@ -74,9 +75,10 @@ module egress_receive #(
   logic [15:0] follow_delta;
   logic [15:0] crc_input;
 
-  assign start  = beat_valid & beat_first;
-  assign follow = beat_valid & ~beat_first & cell_open;
-  assign stray  = beat_valid & ~beat_first & ~cell_open;
+  // a link restart abandons the open cell and discards the beat in this stage
+  assign start  = beat_valid & ~restart & beat_first;
+  assign follow = beat_valid & ~restart & ~beat_first & cell_open;
+  assign stray  = beat_valid & ~restart & ~beat_first & ~cell_open;
 
   assign beat          = beat_first ? 2'd0 : cell_next_beat;
   assign arrival_phase = beat_first ? slot_phase : cell_phase;
@@ -95,6 +97,8 @@ module egress_receive #(
       cell_phase          <= 2'd0;
       cell_idle           <= 1'b0;
       cell_destination_ok <= 1'b0;
+    end else if (restart) begin
+      cell_open <= 1'b0;
     end else if (start) begin
       cell_open      <= 1'b1;
       cell_next_beat <= 2'd1;
@@ -200,6 +204,9 @@ module egress_receive #(
       cell_claimed <= 1'b0;
       cell_dropped <= 1'b0;
       cell_entry   <= 5'd0;
+    end else if (restart) begin
+      cell_claimed <= 1'b0;
+      cell_dropped <= 1'b0;
     end else if (valid_check && first_check) begin
       cell_claimed <= accept;
       cell_dropped <= ~accept;

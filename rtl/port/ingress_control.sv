@@ -14,6 +14,7 @@ module ingress_control #(
   input  logic [7:0]           imp_count,
   input  logic                 ftx_credit,
   input  logic                 ftx_up,
+  input  logic                 frx_up,
 
   output logic [6:0]           lookup_index,
   input  logic [13:0]          lookup_entry,
@@ -81,7 +82,8 @@ module ingress_control #(
 
   logic                  credit_q;
   logic                  up_q;
-  logic                  up_before;
+  logic                  armed;
+  logic                  reload;
   logic [6:0]            intermediate;
   logic [7:0]            intermediate_count;
 
@@ -205,13 +207,25 @@ module ingress_control #(
   // credits toward the fabric
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      credit_q  <= 1'b0;
-      up_q      <= 1'b0;
-      up_before <= 1'b0;
+      credit_q <= 1'b0;
+      up_q     <= 1'b0;
     end else begin
-      credit_q  <= ftx_credit;
-      up_q      <= ftx_up;
-      up_before <= up_q;
+      credit_q <= ftx_credit;
+      up_q     <= ftx_up;
+    end
+  end
+
+  // the full count once per rise of ftx_up or reset, and only while our own frx_up is high.
+  // until then the count is 0 and credits are ignored
+  assign reload = armed && up_q && frx_up;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      armed <= 1'b1;
+    end else if (!up_q) begin
+      armed <= 1'b1;
+    end else if (reload) begin
+      armed <= 1'b0;
     end
   end
 
@@ -219,12 +233,9 @@ module ingress_control #(
     if (!reset_n) begin
       ftx_credits           <= '0;
       credit_overflow_event <= 1'b0;
-    end else if (!up_q) begin
-      ftx_credits           <= '0;
+    end else if (!up_q || armed) begin
+      ftx_credits           <= reload ? 6'd32 : 6'd0;
       credit_overflow_event <= 1'b0;
-    end else if (!up_before) begin
-      ftx_credits           <= 6'd32;
-      credit_overflow_event <= credit_q;
     end else if (credit_q && !send && ftx_credits == 6'd32) begin
       credit_overflow_event <= 1'b1;
     end else begin

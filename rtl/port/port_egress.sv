@@ -1,7 +1,7 @@
 module port_egress #(
   parameter int CHANNELS    = 32,
-  parameter int LATE_GUARD  = 10,
-  parameter int FINAL_GUARD = 9
+  parameter int LATE_GUARD  = 4,
+  parameter int FINAL_GUARD = 3
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -18,6 +18,7 @@ module port_egress #(
   input  logic [15:0]  frx_hdr,
   output logic         frx_credit,
   output logic         frx_up,
+  input  logic         ftx_up,
 
   output logic         wr_valid,
   output logic [1:0]   wr_pos,
@@ -73,13 +74,15 @@ module port_egress #(
   logic         slot_aligned_q;
   logic [5:0]   slot_delay_q;
 
-  // beats that arrive while frx_up is low are discarded without credit
+  logic link_restart;
+
+  // beats that arrive while frx_up is low, or as it falls, are discarded without credit
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       beat_valid     <= 1'b0;
       slot_aligned_q <= 1'b0;
     end else begin
-      beat_valid     <= frx_valid & frx_up;
+      beat_valid     <= frx_valid & frx_up & ~link_restart;
       slot_aligned_q <= slot_aligned;
     end
   end
@@ -158,6 +161,7 @@ module port_egress #(
     .slot_aligned        (slot_aligned_q),
     .slot_delay          (slot_delay_q),
     .port_id             (port_id),
+    .restart             (link_restart),
     .entry_occupied      (entry_occupied),
     .claim_valid         (claim_valid),
     .claim_entry         (claim_entry),
@@ -296,10 +300,13 @@ module port_egress #(
   egress_credit u_credit (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .ftx_up         (ftx_up),
+    .frx_valid      (frx_valid),
     .reject_credit  (reject_credit),
     .release_credit (release_credit),
     .playout_credit (playout_credit),
     .entry_occupied (entry_occupied),
+    .restart        (link_restart),
     .frx_credit     (frx_credit),
     .frx_up         (frx_up)
   );

@@ -28,6 +28,7 @@ module port_ingress #(
   output logic [15:0]  ftx_hdr,
   input  logic         ftx_credit,
   input  logic         ftx_up,
+  input  logic         frx_up,
 
   input  logic [6:0]   port_id,
   input  logic [7:0]   imp_count,
@@ -147,6 +148,7 @@ module port_ingress #(
     .imp_count             (imp_count),
     .ftx_credit            (ftx_credit),
     .ftx_up                (ftx_up),
+    .frx_up                (frx_up),
     .lookup_index          (lookup_index),
     .lookup_entry          (lookup_entry),
     .request_push          (request_push),
