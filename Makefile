@@ -9,6 +9,8 @@ PORT_NETLIST = $(SYN_PORT_NETLIST)
 SAR_NETLIST = $(SYN_SAR_NETLIST)
 include tools/pnr.mk
 include tools/pnr_sar.mk
+include scripts/measure.mk
+include tools/sim.mk
 
 PLACED_PORT = $(PNR_ROOT)/lupine_port/5_place
 PLACED_PORT_NETLIST = $(PLACED_PORT).v
