@@ -7,14 +7,15 @@ package lupine_model_pkg;
   localparam int CHANNEL_LIMIT = 64;
   localparam int LOOKAHEAD = 13;
   localparam int OUTSTANDING_LIMIT = 6;
-  localparam int LATE_GUARD = 10;
-  localparam int LATE_GUARD_LAST = 9;
-  localparam int DELAY_MIN = 10;
+  localparam int LATE_GUARD = 4;
+  localparam int LATE_GUARD_LAST = 3;
+  localparam int DELAY_MIN = 4;
   localparam int DELAY_MAX = 31;
   localparam int DELAY_RESET = 16;
   localparam int WEIGHT_ONE = 1024;
   localparam int ACCUMULATOR_LIMIT = 2048;
   localparam int EGRESS_FIFO_CHUNKS = 8;
+  localparam int QUIET_CYCLES = 32;
   localparam logic [31:0] ID_VALUE = 32'h4C53_0001;
 
   // register depth of the slot broadcast from the top's counter to the partitions' pins
@@ -160,13 +161,20 @@ package lupine_model_pkg;
     return header_crc(header) == header[63:48];
   endfunction
 
-  // chunk payload: identity in the upper half, a mix of it below
+  // chunk payload: every bit changes from chunk to chunk, the identity can be read back
+  localparam logic [31:0] SERIAL_SPREAD = 32'h9E37_79B9;
+  localparam logic [31:0] SERIAL_UNSPREAD = 32'h144C_BC89;
+  localparam logic [31:0] BEAT_SPREAD = 32'h6C8E_9CF5;
+  localparam logic [31:0] IDENTITY_SPREAD = 32'hB529_7A4D;
+
   function automatic logic [127:0] chunk_beat(input int port, input int channel, input int serial, input int beat);
     logic [31:0] identity;
+    logic [31:0] spread;
     logic [31:0] mix;
     identity = {8'(port), 8'(channel), 8'(beat), 8'hA5};
-    mix = 32'(serial) * 32'h9E37_79B1 ^ {identity[7:0], identity[31:8]};
-    return {identity, 32'(serial), mix, ~mix ^ 32'(serial)};
+    spread = 32'(serial) * SERIAL_SPREAD + 32'(beat) * BEAT_SPREAD;
+    mix = 32'(serial) * 32'h85EB_CA6B ^ {identity[7:0], identity[31:8]} ^ spread;
+    return {identity ^ (32'(serial) * IDENTITY_SPREAD), spread, mix, ~mix ^ {spread[15:0], spread[31:16]}};
   endfunction
 
   function automatic logic [511:0] chunk_data(input int port, input int channel, input int serial);
@@ -179,11 +187,13 @@ package lupine_model_pkg;
   // identity of a chunk from its data; 0 when the data is no chunk of chunk_data
   function automatic bit chunk_identify(input logic [511:0] data, output int port, output int channel, output int serial);
     logic [127:0] first;
+    logic [31:0] identity;
     first = data[127:0];
-    port = int'(first[127:120]);
-    channel = int'(first[119:112]);
-    serial = int'(first[95:64]);
-    return first[103:96] == 8'hA5 && data == chunk_data(port, channel, serial);
+    serial = int'(first[95:64] * SERIAL_UNSPREAD);
+    identity = first[127:96] ^ (32'(serial) * IDENTITY_SPREAD);
+    port = int'(identity[31:24]);
+    channel = int'(identity[23:16]);
+    return identity[15:0] == 16'h00A5 && data == chunk_data(port, channel, serial);
   endfunction
 
   function automatic logic [511:0] ais_data();
@@ -687,7 +697,11 @@ package lupine_model_pkg;
     bit [511:0] open_data;
     cell_outcome_e open_outcome;
 
+    bit trace;
+    lupine_counter chunks;
     longint credits_due;
+    longint credits_base;
+    longint last_free;
     int outcomes[CELL_ABANDONED + 1];
     expected_chunk_t expected[$];
 
@@ -695,7 +709,11 @@ package lupine_model_pkg;
       port = port_index;
       counters = port_counters;
       delay = DELAY_RESET;
+      trace = 0;
+      chunks = new();
       credits_due = 0;
+      credits_base = 0;
+      last_free = -1000;
       for (int index = 0; index <= CELL_ABANDONED; index++)
         outcomes[index] = 0;
       enabled = 0;
@@ -730,6 +748,13 @@ package lupine_model_pkg;
 
     function void count(int index, longint cycle);
       counters.port[index].add(cycle);
+    endfunction
+
+    // link restart: the open cell is closed without a count, an entry it claimed is freed at its playout
+    function void restart(longint cycle);
+      open = 0;
+      open_claimed = 0;
+      open_credited = 0;
     endfunction
 
     function void count_channel(int channel, int index, longint cycle);
@@ -778,6 +803,8 @@ package lupine_model_pkg;
       int verdict;
       if (!enabled)
         return;
+      if (trace)
+        $display("port %0d beat at cycle %0d: first %0d header %h", port, cycle, first, header_word);
       if (first) begin
         if (open)
           abandon(cycle);
@@ -884,6 +911,9 @@ package lupine_model_pkg;
       chunk.data = ais ? ais_data() : data;
       chunk.slot = slot;
       chunk.play_cycle = cycle;
+      if (trace)
+        $display("port %0d plays slot %0d %s channel %0d at cycle %0d", port, slot, ais ? "AIS" : "data", channel, cycle);
+      chunks.add(cycle);
       expected.push_back(chunk);
       count_channel(channel, ais ? COUNT_RX_AIS : COUNT_RX_PLAYED, cycle);
     endfunction
@@ -899,6 +929,9 @@ package lupine_model_pkg;
       bit missing;
       bit data_played;
       entry = int'(play_slot[4:0]);
+      if (trace && state[entry] != ENTRY_FREE)
+        $display("port %0d decides slot %0d: entry %0d state %0d slot %0d", port, play_slot, entry, state[entry],
+                 entry_slot[entry]);
       phase = int'(play_slot[6:0]);
       active = calendar_active[phase];
       channel = int'(calendar_channel[phase]);
@@ -931,6 +964,7 @@ package lupine_model_pkg;
       end
       if (occupied) begin
         state[entry] = ENTRY_FREE;
+        last_free = cycle;
         credit();
       end
     endfunction

@@ -81,6 +81,7 @@ package lupine_bench_pkg;
     int framer_empties[PORT_COUNT][CHANNEL_LIMIT];
     int framer_requests[PORT_COUNT];
     int framer_flushes[PORT_COUNT];
+    longint flush_end_cycle[PORT_COUNT];
     int framer_backlog_peak[PORT_COUNT];
     int framer_dropped[PORT_COUNT];
     int framer_outstanding_peak[PORT_COUNT];
@@ -92,15 +93,20 @@ package lupine_bench_pkg;
 
     // fabric control
     bit tx_up[PORT_COUNT];
+    bit tx_pin[PORT_COUNT];
+    int extra_latency[PORT_COUNT];
     int fabric_latency;
     int fabric_skew;
     bit source_failed[PORT_COUNT];
     int corrupt_next[PORT_COUNT];
     int duplicate_next[PORT_COUNT];
     bit receive_paused[PORT_COUNT];
+    bit receive_held[PORT_COUNT];
     bit send_while_down[PORT_COUNT];
     int extra_credits[PORT_COUNT];
+    bit credit_hold[PORT_COUNT];
     int framer_stray_empty[PORT_COUNT];
+    int framer_stray_beats[PORT_COUNT];
     bit framer_spray[PORT_COUNT];
     int discarded_down[PORT_COUNT];
     int link_resets[PORT_COUNT];
@@ -113,15 +119,12 @@ package lupine_bench_pkg;
     bit receive_up[PORT_COUNT];
     longint cells_sent[PORT_COUNT];
     longint credits_returned[PORT_COUNT];
+    longint credits_base[PORT_COUNT];
     longint launches[PORT_COUNT];
     longint data_launches[PORT_COUNT];
     int unrouted[PORT_COUNT];
     int wrq_overflow_expected[PORT_COUNT];
-    bit wrq_overflow_free[PORT_COUNT];
     int wrq_overflow_read[PORT_COUNT];
-    bit stale_allowed[PORT_COUNT];
-    int stale_chunks[PORT_COUNT];
-    int stale_words[PORT_COUNT];
     int trace_port;
 
     // checking windows after a disturbance
@@ -162,18 +165,24 @@ package lupine_bench_pkg;
         framer_overflow_allowed[port] = 0;
         framer_requests[port] = 0;
         framer_flushes[port] = 0;
+        flush_end_cycle[port] = 0;
         framer_backlog_peak[port] = 0;
         framer_dropped[port] = 0;
         framer_outstanding_peak[port] = 0;
         line_reset_held[port] = 1;
         tx_up[port] = 0;
+        tx_pin[port] = 0;
+        extra_latency[port] = 0;
         source_failed[port] = 0;
         corrupt_next[port] = 0;
         duplicate_next[port] = 0;
         receive_paused[port] = 0;
+        receive_held[port] = 0;
         send_while_down[port] = 0;
         extra_credits[port] = 0;
+        credit_hold[port] = 0;
         framer_stray_empty[port] = 0;
+        framer_stray_beats[port] = 0;
         framer_spray[port] = 0;
         discarded_down[port] = 0;
         link_resets[port] = 0;
@@ -183,15 +192,12 @@ package lupine_bench_pkg;
         receive_up[port] = 0;
         cells_sent[port] = 0;
         credits_returned[port] = 0;
+        credits_base[port] = 0;
         launches[port] = 0;
         data_launches[port] = 0;
         unrouted[port] = 0;
         wrq_overflow_expected[port] = 0;
-        wrq_overflow_free[port] = 0;
         wrq_overflow_read[port] = 0;
-        stale_allowed[port] = 0;
-        stale_chunks[port] = 0;
-        stale_words[port] = 0;
         ingress_gap_until[port] = 0;
         egress_resync[port] = 0;
         egress_settle[port] = 0;
@@ -212,6 +218,8 @@ package lupine_bench_pkg;
       cfg_reset_held = 1;
       trace_port = -1;
       void'($value$plusargs("trace_port=%d", trace_port));
+      if (trace_port >= 0 && trace_port < PORT_COUNT)
+        model.egress[trace_port].trace = 1;
       window_first_slot = 0;
       window_slots = 0;
     endfunction
@@ -295,16 +303,16 @@ package lupine_bench_pkg;
           default: begin
             port = (int'(offset) - int'(TOP_WRQ_OVERFLOW)) / 4;
             wrq_overflow_read[port] = value;
-            if (value !== wrq_overflow_expected[port] && !wrq_overflow_free[port])
+            if (value !== wrq_overflow_expected[port])
               fail($sformatf("WRQ_OVERFLOW[%0d] %0d, expected %0d", port, value, wrq_overflow_expected[port]));
           end
         endcase
         return;
       end
       if (offset == PORT_LINK_STATUS) begin
-        if (value[8] !== tx_up[port] || value[9] !== receive_up[port] || value[5:0] > CREDIT_LIMIT ||
-            value[7:6] !== 0 || value[31:11] !== 0 || (!tx_up[port] && value[5:0] !== 0))
-          fail($sformatf("port %0d LINK_STATUS %h: ftx_up %0d, frx_up %0d expected", port, value, tx_up[port],
+        if (value[8] !== tx_pin[port] || value[9] !== receive_up[port] || value[5:0] > CREDIT_LIMIT ||
+            value[7:6] !== 0 || value[31:11] !== 0 || (!tx_pin[port] && value[5:0] !== 0))
+          fail($sformatf("port %0d LINK_STATUS %h: ftx_up %0d, frx_up %0d expected", port, value, tx_pin[port],
                          receive_up[port]));
         return;
       end
@@ -404,7 +412,7 @@ package lupine_bench_pkg;
       fabric_entry.first_flag = 1;
       for (int beat = 0; beat < 4; beat++)
         fabric_entry.pause[beat] = 0;
-      fabric_entry.ready = cycle + fabric_latency + random_range(0, fabric_skew);
+      fabric_entry.ready = cycle + fabric_latency + extra_latency[port] + random_range(0, fabric_skew);
       destination = local_port(fields.destination);
       if (source_failed[port] || destination < 0) begin
         if (destination < 0)
@@ -455,6 +463,8 @@ package lupine_bench_pkg;
     function void egress_chunk(int port, bit ais, bit [5:0] channel, bit [511:0] data, longint time_ps);
       expected_chunk_t head;
       int position;
+      if (port == trace_port)
+        note($sformatf("port %0d ltx %s channel %0d", port, ais ? "AIS" : "data", channel));
       if (ais)
         ais_chunks[port]++;
       else
@@ -495,24 +505,10 @@ package lupine_bench_pkg;
         else
           window_egress[port]++;
       end
-      if (stale_allowed[port] && head.ais == ais && head.channel == channel && head.data != data) begin
-        stale_chunks[port]++;
-        stale_words[port] += words_differing(head.data, data);
-        return;
-      end
       if (head.ais != ais || head.channel != channel || head.data != data)
         fail($sformatf("port %0d egress: got %s channel %0d %h, expected %s channel %0d %h (slot %0d)", port,
                        ais ? "AIS" : "data", channel, data[127:0], head.ais ? "AIS" : "data", head.channel,
                        head.data[127:0], head.slot));
-    endfunction
-
-    function int words_differing(bit [511:0] expected, bit [511:0] seen);
-      int count;
-      count = 0;
-      for (int word = 0; word < 4; word++)
-        if (expected[word * 128 +: 128] != seen[word * 128 +: 128])
-          count++;
-      return count;
     endfunction
 
     // playout that has not reached ltx in time

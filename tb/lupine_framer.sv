@@ -46,6 +46,8 @@ module lupine_framer #(
   flush_state_e flush_state;
   int flush_timer;
   int reset_hold;
+  int core_hold;
+  bit spray_in_reset;
 
   logic next_valid;
   logic next_first;
@@ -66,6 +68,8 @@ module lupine_framer #(
     flush_state = FLUSH_IDLE;
     flush_timer = 0;
     reset_hold = 0;
+    core_hold = 0;
+    spray_in_reset = 0;
     egress_beat = 0;
     next_valid = 0;
     next_first = 0;
@@ -146,9 +150,13 @@ module lupine_framer #(
       return;
     end
     // stray beats from the reset until the flush shows, all to be ignored
-    if (env.framer_spray[PORT] && lrx_flush && !env.line_reset_held[PORT])
+    if (env.framer_spray[PORT] && (reset_hold > RESET_GRACE || core_hold > 2 * RESET_GRACE))
+      spray_in_reset = 1;
+    if (spray_in_reset && lrx_flush && !env.line_reset_held[PORT] && !env.core_reset_held) begin
       env.framer_spray[PORT] = 0;
-    if (env.framer_spray[PORT]) begin
+      spray_in_reset = 0;
+    end
+    if (env.framer_spray[PORT] && spray_in_reset) begin
       next_valid = 1;
       next_first = 1;
       next_empty = 1;
@@ -157,6 +165,14 @@ module lupine_framer #(
     end
     if (flush_state == FLUSH_ACKING || flush_state == FLUSH_ACKED)
       return;
+    // a beat without lrx_first while no answer is due is a protocol error of its own
+    if (env.framer_stray_beats[PORT] > 0 && request_channel.size() == 0 && cycle % 8 == 0) begin
+      env.framer_stray_beats[PORT]--;
+      env.model.counters[PORT].port[COUNT_FRAMER_ERRORS].add(env.core_cycle);
+      next_valid = 1;
+      next_data = chunk_beat(PORT, 63, int'(cycle), 2);
+      return;
+    end
     if (env.framer_stray_empty[PORT] > 0 && request_channel.size() == 0) begin
       env.framer_stray_empty[PORT]--;
       next_empty = 1;
@@ -235,6 +251,7 @@ module lupine_framer #(
         if (!lrx_flush) begin
           next_ack = 0;
           flush_state = FLUSH_IDLE;
+          env.flush_end_cycle[PORT] = env.core_cycle;
         end
       end
     endcase
@@ -274,6 +291,7 @@ module lupine_framer #(
       cycle++;
       env.line_cycle[PORT] = cycle;
       reset_hold = env.line_reset_held[PORT] ? reset_hold + 1 : 0;
+      core_hold = env.core_reset_held ? core_hold + 1 : 0;
       produce();
       if (lrx_req === 1'b1)
         take_request(int'(lrx_req_chan));

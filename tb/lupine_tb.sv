@@ -613,6 +613,25 @@ module lupine_tb;
   endtask
 
   // resets, provisioning and identities; line clocks are held while the tables are written
+  // CHANNELS from the first channel whose counters are undefined; channel 15 always exists, 48 never
+  task automatic learn_channels(int port);
+    lupine_access request;
+    int low;
+    int high;
+    low = 15;
+    high = 48;
+    while (high - low > 1) begin
+      request = env.read_request(channel_counter(port, (low + high) / 2, COUNT_TX_CHUNKS));
+      access(request);
+      if (request.response == RESPONSE_OKAY)
+        low = (low + high) / 2;
+      else
+        high = (low + high) / 2;
+    end
+    env.model.registers.channels = high;
+    env.note($sformatf("CHANNELS reads as %0d", high));
+  endtask
+
   task automatic bring_up(logic [7:0] mask, int delay);
     reset_all();
     for (int port = 0; port < PORT_COUNT; port++)
@@ -622,6 +641,9 @@ module lupine_tb;
     if (delay != DELAY_RESET)
       register_write(TOP_PLAYOUT_DELAY, delay);
     provision(mask);
+    for (int port = 0; port < PORT_COUNT; port++)
+      if (mask[port] && (mask & ((8'd1 << port) - 8'd1)) == 0)
+        learn_channels(port);
     for (int port = 0; port < PORT_COUNT; port++)
       if (mask[port])
         configure_port(port);
@@ -641,12 +663,35 @@ module lupine_tb;
     env.framer_channel(source, channel, gbps > 104.0 ? RATE_ODU4 : rate_for(gbps));
   endtask
 
+  // weight first: a weight written while the channel plays takes effect at an unknown playout
   task automatic connect_egress(int destination, int channel, int count, int offset, real gbps);
+    register_write(port_address(destination, PORT_WEIGHT + 12'(4 * channel)), weight_for(gbps, count));
     for (int phase = 0; phase < PHASE_COUNT; phase++)
       if (phase_in_spread(phase, count, offset))
         register_write(port_address(destination, PORT_CALENDAR + 12'(4 * phase)),
                        env.model.registers.calendar_value(1, channel));
-    register_write(port_address(destination, PORT_WEIGHT + 12'(4 * channel)), weight_for(gbps, count));
+  endtask
+
+  // every channel of a port on its egress calendar, phase after phase, each with the same AIS weight
+  task automatic connect_egress_channels(int destination, int count, int weight);
+    int channel;
+    for (channel = 0; channel < env.model.registers.channels; channel++)
+      register_write(port_address(destination, PORT_WEIGHT + 12'(4 * channel)), weight);
+    channel = 0;
+    for (int phase = 0; phase < PHASE_COUNT; phase++)
+      if (phase_in_spread(phase, count, 0)) begin
+        register_write(port_address(destination, PORT_CALENDAR + 12'(4 * phase)),
+                       env.model.registers.calendar_value(1, channel));
+        channel = (channel + 1) % env.model.registers.channels;
+      end
+  endtask
+
+  // the receive counters of every channel
+  task automatic check_receive_counters(int port);
+    logic [31:0] value;
+    for (int channel = 0; channel < env.model.registers.channels; channel++)
+      for (int counter = COUNT_RX_PLAYED; counter <= COUNT_RX_DROPS; counter++)
+        register_read(channel_counter(port, channel, counter), value);
   endtask
 
   // a channel from source to destination on the same phases at both ends
@@ -714,9 +759,11 @@ module lupine_tb;
       if (env.model.egress[port].free_entries() != ENTRY_COUNT)
         env.fail($sformatf("port %0d: the model still holds %0d entries", port,
                            ENTRY_COUNT - env.model.egress[port].free_entries()));
-      if (env.link_resets[port] == 0 && env.credits_returned[port] != env.model.egress[port].credits_due)
-        env.fail($sformatf("port %0d returned %0d credits, the model %0d", port, env.credits_returned[port],
-                           env.model.egress[port].credits_due));
+      if (env.credits_returned[port] - env.credits_base[port] !=
+          env.model.egress[port].credits_due - env.model.egress[port].credits_base)
+        env.fail($sformatf("port %0d returned %0d credits since its link came up, the model %0d", port,
+                           env.credits_returned[port] - env.credits_base[port],
+                           env.model.egress[port].credits_due - env.model.egress[port].credits_base));
     end
   endtask
 
@@ -785,7 +832,12 @@ module lupine_tb;
     first = {first[15:7] + 9'd1, 7'd0};
     env.window_first_slot = first;
     env.window_slots = slots;
-    cycles(4 * (slots + 24 + 160) + 200);
+    // table reads that meet the launch and playout lookups
+    fork
+      cycles(4 * (slots + 24 + 160) + 200);
+      for (int port = 0; port < PORT_COUNT; port++)
+        read_tables(port);
+    join
     report_figure(slots);
     for (int port = 0; port < PORT_COUNT; port++) begin
       if (env.model.ingress[port].missing_launches != 0)
@@ -805,9 +857,7 @@ module lupine_tb;
   task automatic test_axi();
     logic [31:0] value;
     lupine_access request;
-    int low;
-    int high;
-    cycle_limit = 30000;
+    cycle_limit = 150000;
     reset_all();
     register_read(TOP_ID, value);
     register_read(TOP_PORT_PROVISION, value);
@@ -828,8 +878,17 @@ module lupine_tb;
     register_write(TOP_ID, 32'h1234_5678);
     register_write(TOP_PORT_STATUS, 32'hFF);
     register_write(TOP_PLAYOUT_DELAY, 9);
+    register_write(TOP_PLAYOUT_DELAY, 3);
+    register_read(TOP_PLAYOUT_DELAY, value);
     register_write(TOP_PLAYOUT_DELAY, 32);
+    register_read(TOP_PLAYOUT_DELAY, value);
+    register_write(TOP_PLAYOUT_DELAY, 4);
+    register_read(TOP_PLAYOUT_DELAY, value);
+    register_write(TOP_PLAYOUT_DELAY, 0);
     register_write(TOP_PLAYOUT_DELAY, 31);
+    register_read(TOP_PLAYOUT_DELAY, value);
+    register_write(TOP_PLAYOUT_DELAY, 32'h0000_0043);
+    register_write(TOP_PLAYOUT_DELAY, 63);
     register_write(TOP_PLAYOUT_DELAY, 10);
     register_write(TOP_PLAYOUT_DELAY, 32'hFFFF_FF14);
     register_read(TOP_PLAYOUT_DELAY, value);
@@ -846,21 +905,9 @@ module lupine_tb;
     register_read(TOP_PORT_STATUS, value);
     register_read(TOP_PORT_PROVISION, value);
 
-    // CHANNELS from the first channel whose counters are undefined; channel 15 always exists, 48 never
-    low = 15;
-    high = 48;
-    while (high - low > 1) begin
-      request = env.read_request(channel_counter(2, (low + high) / 2, COUNT_TX_CHUNKS));
-      access(request);
-      if (request.response == RESPONSE_OKAY)
-        low = (low + high) / 2;
-      else
-        high = (low + high) / 2;
-    end
-    env.model.registers.channels = high;
-    env.note($sformatf("CHANNELS reads as %0d", high));
-    if (high < 16 || high > 48)
-      env.fail($sformatf("CHANNELS %0d outside 16 to 48", high));
+    learn_channels(2);
+    if (env.model.registers.channels < 16 || env.model.registers.channels > 48)
+      env.fail($sformatf("CHANNELS %0d outside 16 to 48", env.model.registers.channels));
 
     // port registers of port 2
     register_read(port_address(2, PORT_ID), value);
@@ -944,14 +991,88 @@ module lupine_tb;
     register_write(TOP_PLAYOUT_DELAY, 20);
     register_read(TOP_PLAYOUT_DELAY, value);
     check_clean_top();
+
+    // every table entry, weight and counter of every port; one port at a time, line clocks held, for speed
+    line_clocks_held = 1;
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      provision(8'(1 << port));
+      check_zero_counters(port);
+      fill_tables(port);
+      read_tables(port);
+    end
+    line_clocks_held = 0;
+    check_clean_top();
+  endtask
+
+  // values with nearly every bit set, one zero bit moving from entry to entry, legal channels where active
+  function automatic logic [31:0] connection_pattern(int port, int index);
+    if ((index + port) % 2 == 0)
+      return env.model.registers.connection_value(1, 15 ^ (1 << (index % 4)), 127 ^ (1 << (index % 7)));
+    return env.model.registers.connection_value(0, 63 ^ (1 << (index % 6)), 127 ^ (1 << ((index + 3) % 7)));
+  endfunction
+
+  function automatic logic [31:0] calendar_pattern(int port, int index);
+    if ((index + port) % 2 == 1)
+      return env.model.registers.calendar_value(1, 15 ^ (1 << (index % 4)));
+    return env.model.registers.calendar_value(0, 63 ^ (1 << (index % 6)));
+  endfunction
+
+  task automatic fill_tables(int port);
+    for (int index = 0; index < PHASE_COUNT; index++)
+      register_write(port_address(port, PORT_CONNECTION + 12'(4 * index)), connection_pattern(port, index));
+    for (int index = 0; index < PHASE_COUNT; index++)
+      register_write(port_address(port, PORT_CALENDAR + 12'(4 * index)), calendar_pattern(port, index));
+    for (int channel = 0; channel < env.model.registers.channels; channel++)
+      register_write(port_address(port, PORT_WEIGHT + 12'(4 * channel)), 1023 ^ (1 << ((channel + port) % 10)));
+  endtask
+
+  task automatic read_tables(int port);
+    logic [31:0] value;
+    for (int index = 0; index < PHASE_COUNT; index++)
+      register_read(port_address(port, PORT_CONNECTION + 12'(4 * index)), value);
+    for (int index = 0; index < PHASE_COUNT; index++)
+      register_read(port_address(port, PORT_CALENDAR + 12'(4 * index)), value);
+    for (int channel = 0; channel < env.model.registers.channels; channel++)
+      register_read(port_address(port, PORT_WEIGHT + 12'(4 * channel)), value);
+  endtask
+
+  // a port just provisioned, with no traffic: every counter reads 0, TX_LATE included
+  task automatic check_zero_counters(int port);
+    logic [31:0] value;
+    for (logic [11:0] offset = PORT_SKIPPED; offset <= PORT_EG_OVERFLOW; offset += 4) begin
+      register_read_raw(port_address(port, offset), value);
+      if (value !== 0)
+        env.fail($sformatf("port %0d register %h reads %0d after provisioning", port, offset, value));
+    end
+    for (int channel = 0; channel < env.model.registers.channels; channel++)
+      for (int counter = 0; counter < CHANNEL_COUNTER_COUNT; counter++) begin
+        register_read_raw(channel_counter(port, channel, counter), value);
+        if (value !== 0)
+          env.fail($sformatf("port %0d channel %0d counter %0d reads %0d after provisioning", port, channel, counter,
+                             value));
+      end
+  endtask
+
+  // every phase active, sixteen channels in turn, to the next two ports: full tag queues, every channel counting
+  task automatic connect_dense(int port, real gbps);
+    int channel;
+    for (int phase = 0; phase < PHASE_COUNT; phase++)
+      register_write(port_address(port, PORT_CONNECTION + 12'(4 * phase)),
+                     env.model.registers.connection_value(1, phase % env.model.registers.channels,
+                                                          port_identifier((port + 1 + phase % 2) % PORT_COUNT)));
+    for (channel = 0; channel < env.model.registers.channels; channel++)
+      env.framer_channel(port, channel, rate_for(gbps));
+    connect_egress_channels(port, 94, 512);
   endtask
 
   task automatic test_sync_delay();
     logic [31:0] value;
-    cycle_limit = 20000;
-    bring_up(8'h03, 20);
-    connect(0, 1, 1, 2, 16, 0, 16.0);
-    connect(1, 3, 0, 4, 16, 5, 16.0);
+    int channels [$];
+    cycle_limit = 40000;
+    bring_up(8'hFF, 20);
+    for (int port = 0; port < PORT_COUNT; port++)
+      connect_dense(port, 2.8);
+    env.fabric_latency = 20;
     start_traffic();
     cycles(700);
     register_read(TOP_SLOT_STATUS, value);
@@ -962,6 +1083,8 @@ module lupine_tb;
     env.model.slots.sync(env.core_cycle);
     drive_point();
     fab_sync = 0;
+    for (int port = 0; port < PORT_COUNT; port++)
+      env.corrupt_next[port] = 24;
     cycles(300);
     register_read(TOP_SYNC_ERRORS, value);
     register_read(TOP_SLOT_STATUS, value);
@@ -969,13 +1092,26 @@ module lupine_tb;
     // D cannot change under traffic
     register_write(TOP_PLAYOUT_DELAY, 12);
     register_write(TOP_PLAYOUT_DELAY, 20);
+    register_write(TOP_PLAYOUT_DELAY, 3);
     register_write(TOP_PLAYOUT_DELAY, 40);
     register_read(TOP_PLAYOUT_DELAY, value);
+
+    // the fabric holds back port 3's credits: 32 cells leave, then nothing until credits come back
+    env.ingress_gap_until[3] = env.core_cycle + 2000;
+    env.credit_hold[3] = 1;
+    cycles(400);
+    register_read_raw(port_address(3, PORT_LINK_STATUS), value);
+    if (value[5:0] !== 0 || env.occupancy[3] + env.pending_credits[3] != CREDIT_LIMIT)
+      env.fail($sformatf("port 3 with its credits held: LINK_STATUS %h, %0d cells outstanding", value,
+                         env.occupancy[3] + env.pending_credits[3]));
+    env.credit_hold[3] = 0;
     cycles(500);
     register_read(TOP_SYNC_ERRORS, value);
-    check_port_counters(0, '{1, 4});
-    check_port_counters(1, '{2, 3});
-    check_drained(8'h03);
+    for (int channel = 0; channel < env.model.registers.channels; channel++)
+      channels.push_back(channel);
+    for (int port = 0; port < PORT_COUNT; port++)
+      check_port_counters(port, channels);
+    check_drained(8'hFF);
   endtask
 
   task automatic test_odu2();
@@ -998,8 +1134,9 @@ module lupine_tb;
     env.note($sformatf("port 0 played %0d ODU2 chunks", env.window_egress[0]));
     if (env.window_egress[0] < 7 * 80)
       env.fail($sformatf("port 0 played only %0d ODU2 chunks", env.window_egress[0]));
-    check_port_counters(0, '{9, 15});
-    check_port_counters(3, '{3});
+    check_port_counters(0, '{9, 10, 11, 12, 13, 14, 15});
+    for (int source = 1; source < PORT_COUNT; source++)
+      check_port_counters(source, '{source});
     check_drained(8'h01);
   endtask
 
@@ -1056,34 +1193,92 @@ module lupine_tb;
         env.inject(port, cell_header(slot, 0, port_identifier(port), 1), chunk_data(16 + port, 1, int'(slot)),
                    slot_cycle(first + 16'(index) + 16'(env.model.registers.delay) - 16'd18), -1, 0,
                    pauses && (sent + port) % 3 == 0 ? 1 : 0, pauses && (sent + port) % 5 == 0 ? 2 : 0);
+        // with gaps, some cells come twice, the second copy with other data
+        if (gap > 0 && index % 6 == 4)
+          env.inject(port, cell_header(slot, 0, port_identifier(port), 1), chunk_data(24 + port, 1, int'(slot)),
+                     slot_cycle(first + 16'(index) + 16'(env.model.registers.delay) - 16'd18));
       end
       sent++;
     end
     cycles(4 * (count + 40));
   endtask
 
-  // port 0 pauses a cycle before every beat while port 3 streams: port 3 loses at the banks and its queue fills
-  task automatic starve_queue(int count);
-    bit [15:0] first;
+  // slot that the partitions' pins show in the current cycle
+  function automatic bit [15:0] slot_now();
+    return 16'(env.model.slots.partition_count(env.core_cycle) >> 2);
+  endfunction
+
+  // slot that the partitions play in a given cycle
+  function automatic bit [15:0] play_slot_at(longint cycle);
+    return 16'(env.model.slots.partition_count(cycle) >> 2) - 16'(env.model.registers.delay);
+  endfunction
+
+  // the two-port pattern: the slow port pauses before every beat and wins every meeting at a bank
+  task automatic two_port_pattern(int slow, int fast, int slots);
+    bit [15:0] arrival;
     bit [15:0] slot;
-    first = play_slot_now() + 16'd40;
-    for (int index = 0; index < count; index++) begin
-      slot = first + 16'(index);
-      env.inject(3, cell_header(slot, 0, port_identifier(3), 1), chunk_data(19, 1, int'(slot)),
-                 slot_cycle(first + 16'(index) + 16'(env.model.registers.delay) - 16'd18));
+    arrival = slot_now() + 16'd12;
+    for (int index = 0; index < slots; index++) begin
+      slot = arrival + 16'(index) - 16'(env.model.registers.delay) + 16'd16;
+      env.inject(fast, cell_header(slot, 0, port_identifier(fast), 1), chunk_data(16 + fast, 1, int'(slot)),
+                 slot_cycle(arrival + 16'(index)));
       if (index % 2 == 0)
-        env.inject(0, cell_header(slot, 0, port_identifier(0), 1), chunk_data(16, 1, int'(slot)),
-                   slot_cycle(first + 16'(index) + 16'(env.model.registers.delay) - 16'd18), -1, 1, 1, 1);
+        env.inject(slow, cell_header(slot, 0, port_identifier(slow), 1), chunk_data(16 + slow, 1, int'(slot)),
+                   slot_cycle(arrival + 16'(index)), -1, 1, 1, 1);
     end
-    cycles(4 * (count + 40));
+  endtask
+
+  // the pipeline model's worst case: eight beats on one bank within seven cycles, each beat 3 as late as the guards
+  // allow; cells on phases the calendar rule leaves inactive still load the bank and are freed unread
+  task automatic four_port_pattern(int half, int shift);
+    int start [8] = '{8, 12, 6, 11, 10, 14, 2, 9};
+    int gap [8] = '{0, 0, 1, 0, 0, 0, 3, 0};
+    bit [15:0] slots [8];
+    bit [15:0] chosen [8];
+    bit [15:0] base_slot;
+    bit [15:0] early;
+    bit [15:0] late;
+    longint base;
+    longint chosen_base;
+    longint first;
+    int active;
+    int best;
+    int port;
+    best = -1;
+    base_slot = slot_now() + 16'd8;
+    for (int attempt = 0; attempt < 32; attempt++) begin
+      base = slot_cycle(base_slot + 16'(attempt)) + shift;
+      active = 0;
+      for (int item = 0; item < 8; item++) begin
+        port = 4 * half + item / 2;
+        first = base + start[item];
+        early = play_slot_at(first) + 16'(LATE_GUARD);
+        late = play_slot_at(first + 3 + gap[item]) + 16'(LATE_GUARD_LAST);
+        slots[item] = 16'(late - early) < 16'h8000 ? late : early;
+        if (env.model.egress[port].calendar_active[int'(slots[item][6:0])])
+          active++;
+      end
+      if (active > best) begin
+        best = active;
+        chosen = slots;
+        chosen_base = base;
+      end
+    end
+    if (best < 6)
+      env.fail($sformatf("only %0d cells of the four-port pattern of half %0d fall on active phases", best, half));
+    for (int item = 0; item < 8; item++) begin
+      port = 4 * half + item / 2;
+      env.inject(port, cell_header(chosen[item], 0, port_identifier(port), 1),
+                 chunk_data(40 + port, 1, int'(chosen[item])), chosen_base + start[item], -1, gap[item]);
+    end
   endtask
 
   task automatic test_bankstress();
     logic [31:0] value;
-    cycle_limit = 20000;
-    bring_up(8'hFF, 20);
+    cycle_limit = 24000;
+    bring_up(8'hFF, DELAY_MIN);
     for (int port = 0; port < PORT_COUNT; port++)
-      connect_egress(port, 1, port == 3 ? 94 : 16, port, 18.0);
+      connect_egress_channels(port, 94, 512);
     start_traffic();
     cycles(200);
     stream_cells(160, 0, 0);
@@ -1093,26 +1288,73 @@ module lupine_tb;
       check_port_counters(port, '{1});
     check_clean_top();
 
-    // a beat dropped at a full queue is counted, and a stale word is played only for such a beat
-    env.stale_allowed[3] = 1;
-    env.wrq_overflow_free[3] = 1;
-    starve_queue(240);
-    cycles(200);
-    register_read(TOP_WRQ_OVERFLOW + 12'(4 * 3), value);
-    env.note($sformatf("port 3: %0d beats dropped at its full write queue, %0d chunks played with %0d stale words",
-                       env.wrq_overflow_read[3], env.stale_chunks[3], env.stale_words[3]));
-    if (env.wrq_overflow_read[3] == 0)
-      env.fail("the streaming port never found its write queue full");
-    if (env.stale_words[3] > env.wrq_overflow_read[3])
-      env.fail($sformatf("%0d stale words played, but only %0d beats counted in WRQ_OVERFLOW[3]", env.stale_words[3],
-                         env.wrq_overflow_read[3]));
-    check_counters(0, '{PORT_FRAMING_ERRORS, PORT_DROP_LATE, PORT_DROP_EARLY, PORT_DROP_MISDIRECTED});
-    check_counters(3, '{PORT_FRAMING_ERRORS, PORT_DROP_LATE, PORT_DROP_EARLY, PORT_DROP_MISDIRECTED});
+    // the two-port pattern on two pairs at once: no beat dropped, no stale word played
+    two_port_pattern(0, 3, 60);
+    two_port_pattern(4, 5, 60);
+    cycles(4 * (60 + 40));
+    for (int shift = 0; shift < 4; shift++) begin
+      four_port_pattern(0, shift);
+      four_port_pattern(1, 3 - shift);
+      cycles(4 * 12);
+    end
+    cycles(4 * 40);
+    check_clean_top();
+    for (int port = 0; port < PORT_COUNT; port++)
+      check_counters(port, '{PORT_FRAMING_ERRORS, PORT_DROP_LATE, PORT_DROP_EARLY, PORT_DROP_DUPLICATE,
+                             PORT_DROP_MISDIRECTED, PORT_DROP_STALE, PORT_EG_OVERFLOW});
+
+    // every port's receiver through each drop kind and the window's edges
+    for (int port = 0; port < PORT_COUNT; port++)
+      inject_reorder(port, 1, play_slot_now() + 16'd16);
+    cycles(4 * 40);
+    for (int port = 0; port < PORT_COUNT; port++)
+      inject_edges(port);
+    cycles(4 * 90);
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      check_counters(port, '{PORT_FRAMING_ERRORS, PORT_DROP_LATE, PORT_DROP_EARLY, PORT_DROP_DUPLICATE, PORT_DROP_CRC,
+                             PORT_DROP_MISDIRECTED, PORT_DROP_STALE, PORT_EG_OVERFLOW});
+      check_receive_counters(port);
+    end
     check_drained(8'hFF);
   endtask
 
+  // a cell whose beat 0 is on the pins in a phase of an arrival slot, with pauses before beats 1 to 3
+  task automatic inject_at(int port, bit [15:0] slot, bit [15:0] arrival, int phase, int serial, int pause1 = 0,
+                           int pause2 = 0, int pause3 = 0);
+    env.inject(port, cell_header(slot, 0, port_identifier(port), 5), chunk_data(30, 5, serial),
+               slot_cycle(arrival) + longint'(phase), -1, pause1, pause2, pause3);
+  endtask
+
+  // delta is the slot of a cell less the slot played when its beat arrives
+  task automatic inject_edges(int port);
+    bit [15:0] arrival;
+    bit [15:0] delay;
+    bit [15:0] kept;
+    delay = 16'(env.model.registers.delay);
+    arrival = slot_now() + 16'd10;
+    while (!env.model.egress[port].calendar_active[int'(6'(arrival + 16'd54 - delay))])
+      arrival++;
+    // delta G - 1 in phase 0 is late, delta G in phase 3 is taken
+    inject_at(port, arrival - delay + 16'(LATE_GUARD - 1), arrival, 0, 101);
+    inject_at(port, arrival + 16'd2 - delay + 16'(LATE_GUARD), arrival + 16'd2, 3, 102);
+    // delta 31 is taken, 32 is early
+    inject_at(port, arrival + 16'd4 - delay + 16'd31, arrival + 16'd4, 0, 103);
+    inject_at(port, arrival + 16'd6 - delay + 16'd32, arrival + 16'd6, 3, 104);
+    // beat 3 at delta G3 - 1 is late, at delta G3 in the last cycle of its slot it is taken
+    inject_at(port, arrival + 16'd14 - delay, arrival + 16'd8, 0, 105, 0, 0, 14);
+    inject_at(port, arrival + 16'd22 - delay, arrival + 16'd16, 0, 106, 0, 0, 12);
+    // beat 0 at delta G, then a pause past the playout decision: dropped once, credited once, beats 1 to 3 discarded
+    inject_at(port, arrival + 16'd28 - delay, arrival + 16'd24, 3, 107, 20, 1, 0);
+    // a stored cell, then a late, an early and a duplicate cell of four beats for its entry
+    kept = arrival + 16'd54 - delay;
+    inject_at(port, kept, arrival + 16'd34, 1, 108);
+    inject_at(port, kept - 16'd32, arrival + 16'd36, 0, 109, 1, 2, 1);
+    inject_at(port, kept + 16'd32, arrival + 16'd38, 0, 110, 2, 0, 1);
+    inject_at(port, kept, arrival + 16'd40, 2, 111, 1, 1, 1);
+  endtask
+
   // drops of every kind on a port that only receives the bench's own cells
-  task automatic inject_reorder(bit [15:0] base);
+  task automatic inject_reorder(int port, int channel, bit [15:0] base);
     bit [15:0] slots [$];
     bit [15:0] slot;
     int swap;
@@ -1127,23 +1369,23 @@ module lupine_tb;
     end
     foreach (slots[index]) begin
       if (index == 4)
-        env.inject(2, cell_header(base + 16'd1, 0, port_identifier(2), 5), chunk_data(31, 5, int'(base) + 1), 0);
+        env.inject(port, cell_header(base + 16'd1, 0, port_identifier(port), channel), chunk_data(31, channel, int'(base) + 1), 0);
       slot = slots[index];
       case (int'(slot - base))
-        3: env.inject(2, cell_header(slot, 1, port_identifier(2), 5), 0, 0);
+        3: env.inject(port, cell_header(slot, 1, port_identifier(port), channel), 0, 0);
         5: begin
-          env.inject(2, cell_header(slot, 0, port_identifier(2), 5) ^ 64'h0001_0000_0000_0000,
-                     chunk_data(30, 5, int'(slot)), 0);
+          env.inject(port, cell_header(slot, 0, port_identifier(port), channel) ^ 64'h0001_0000_0000_0000,
+                     chunk_data(30, channel, int'(slot)), 0);
         end
-        7: env.inject(2, cell_header(slot, 0, port_identifier(3), 5), chunk_data(30, 5, int'(slot)), 0);
-        default: env.inject(2, cell_header(slot, 0, port_identifier(2), 5), chunk_data(30, 5, int'(slot)), 0);
+        7: env.inject(port, cell_header(slot, 0, port_identifier((port + 1) % PORT_COUNT), channel), chunk_data(30, channel, int'(slot)), 0);
+        default: env.inject(port, cell_header(slot, 0, port_identifier(port), channel), chunk_data(30, channel, int'(slot)), 0);
       endcase
     end
     // a stray beat, then a cell cut short by the next first beat
-    env.inject(2, cell_header(base + 16'd20, 0, port_identifier(2), 5), chunk_data(30, 5, 1), 0, -1, 0, 0, 0, 1, 0);
-    env.inject(2, cell_header(base + 16'd21, 0, port_identifier(2), 5), chunk_data(30, 5, int'(base) + 21), 0, -1,
+    env.inject(port, cell_header(base + 16'd20, 0, port_identifier(port), channel), chunk_data(30, channel, 1), 0, -1, 0, 0, 0, 1, 0);
+    env.inject(port, cell_header(base + 16'd21, 0, port_identifier(port), channel), chunk_data(30, channel, int'(base) + 21), 0, -1,
                0, 0, 0, 2, 1);
-    env.inject(2, cell_header(base + 16'd22, 0, port_identifier(2), 5), chunk_data(30, 5, int'(base) + 22), 0);
+    env.inject(port, cell_header(base + 16'd22, 0, port_identifier(port), channel), chunk_data(30, channel, int'(base) + 22), 0);
   endtask
 
   task automatic test_reorder();
@@ -1162,18 +1404,12 @@ module lupine_tb;
 
     // out of order, duplicate, idle, bad crc, misdirected, stray and cut-short cells
     base = play_slot_now() + 16'd16;
-    inject_reorder(base);
+    inject_reorder(2, 5, base);
     cycles(4 * 40);
 
-    // late and early at beat 0, late at beat 3 after a pause, and still receiving at its playout
-    base = play_slot_now();
-    env.inject(2, cell_header(base + 16'd4, 0, port_identifier(2), 5), chunk_data(30, 5, 1), 0);
-    env.inject(2, cell_header(base + 16'd44, 0, port_identifier(2), 5), chunk_data(30, 5, 2), 0);
-    env.inject(2, cell_header(base + 16'd14, 0, port_identifier(2), 5), chunk_data(30, 5, 3), 0, -1, 0, 0, 24);
-    cycles(4 * 12);
-    base = play_slot_now();
-    env.inject(2, cell_header(base + 16'd13, 0, port_identifier(2), 5), chunk_data(30, 5, 4), 0, -1, 60);
-    cycles(4 * 40);
+    // window edges, a cell open at its playout, dropped cells aimed at a stored one
+    inject_edges(2);
+    cycles(4 * 90);
     check_port_counters(2, '{5});
 
     // each port's reset in mid-traffic is a link reset of both its links
@@ -1216,7 +1452,12 @@ module lupine_tb;
     bit [15:0] slot;
     longint released;
     longint risen;
-    cycle_limit = 30000;
+    longint dropped;
+    longint credits_before;
+    longint launched;
+    int stored;
+    int played;
+    cycle_limit = 40000;
     bring_up(8'h07, 24);
     connect(0, 1, 1, 2, 16, 0, 16.0);
     connect(1, 3, 0, 4, 16, 5, 16.0);
@@ -1224,7 +1465,7 @@ module lupine_tb;
     start_traffic();
     cycles(700);
 
-    // ftx_up low: nothing leaves, active phases count NO_CREDIT, and 32 credits on its return
+    // ftx_up low: nothing leaves, NO_CREDIT counts, port 0's receiver restarts, 32 credits on its return
     env.tx_up[0] = 0;
     env.ingress_gap_until[0] = env.core_cycle + 1200;
     cycles(300);
@@ -1242,28 +1483,36 @@ module lupine_tb;
     cycles(20);
     register_read(port_address(2, PORT_CREDIT_OVERFLOW), value);
 
-    // a port reset: frx_up falls, a beat sent meanwhile is discarded without a credit
+    // port reset with a cell on fab_rx2, whose last beats come after it: frx_up waits for a quiet link
+    credits_before = env.credits_returned[2];
+    slot = active_slot(2, play_slot_now() + 16'd20);
+    env.inject(2, cell_header(slot, 0, port_identifier(2), 6), chunk_data(30, 6, 1), 0, -1, 0, 1000000, 0);
+    while (u_fabric.receive_beat[2] != 2)
+      cycles(1);
     env.resync_egress(2, longint'(1) << 40);
     provision(8'h03);
     env.send_while_down[2] = 1;
-    env.inject(2, cell_header(play_slot_now() + 16'd15, 0, port_identifier(2), 6), chunk_data(30, 6, 1), 0);
-    cycles(60);
-    if (env.send_while_down[2])
-      env.fail("the cell for a port in reset was not sent");
+    env.inject(2, cell_header(play_slot_now() + 16'd15, 0, port_identifier(2), 6), chunk_data(30, 6, 5), 0);
     register_write(TOP_PORT_PROVISION, 8'h07);
     released = env.core_cycle;
+    cycles(16);
+    u_fabric.receive_pause[2] = 0;
     while (!env.receive_up[2] && env.core_cycle < released + 400)
       cycles(1);
     risen = env.core_cycle;
-    env.note($sformatf("fab_rx2_up rose %0d cycles after the provisioning write", risen - released));
-    if (risen - released < 32)
+    env.note($sformatf("fab_rx2_up rose %0d cycles after the provisioning write, %0d after the last beat", risen - released,
+                       risen - u_fabric.last_receive_beat[2]));
+    if (risen - released < 32 + 16)
       env.fail($sformatf("fab_rx2_up rose %0d cycles after the provisioning write", risen - released));
+    if (env.send_while_down[2])
+      env.fail("the cell for a port in reset was not sent");
+    if (env.credits_returned[2] != credits_before)
+      env.fail($sformatf("port 2 returned %0d credits for cells lost in its reset", env.credits_returned[2] - credits_before));
     env.model.registers.active = 8'h07;
     env.model.reset_port(2, env.core_cycle, 1);
     env.port_reset_held[2] = 0;
-    if (env.credits_returned[2] != env.cells_sent[2] - 1)
-      env.fail($sformatf("port 2 returned %0d credits for %0d cells", env.credits_returned[2], env.cells_sent[2] - 1));
     configure_port(2);
+    check_counters(2, '{PORT_FRAMING_ERRORS, PORT_DROP_LATE});
 
     // no weight this time, so the missing cells of the calendar send no AIS
     connect_egress(2, 6, 16, 9, 0.0);
@@ -1277,12 +1526,82 @@ module lupine_tb;
     cycles(4 * 40);
     check_port_counters(2, '{6});
     register_read(port_address(2, PORT_LINK_STATUS), value);
+
+    // port 0 reset with its cell held in the fabric: no launch before both up wires have come back
+    while (u_fabric.transmit_beat[0] != 1)
+      cycles(1);
+    env.extra_latency[0] = 400;
+    cycles(4);
+    env.extra_latency[0] = 0;
+    env.ingress_gap_until[0] = longint'(1) << 40;
+    env.resync_egress(0, longint'(1) << 40);
+    env.framer_running[0] = 0;
+    provision(8'h06);
+    env.receive_paused[0] = 1;
+    provision(8'h07);
+    configure_port(0);
+    connect(0, 1, 1, 2, 16, 0, 16.0);
+    connect_egress(0, 4, 16, 5, 16.0);
+    env.receive_paused[0] = 0;
+    env.framer_running[0] = 1;
+    env.resync_egress(0, env.core_cycle, env.core_cycle + 4 * 48);
+    launched = env.launches[0];
+    cycles(600);
+    if (env.launches[0] == launched)
+      env.fail("port 0 launched nothing after its reset");
+    check_counters(0, '{PORT_CREDIT_OVERFLOW, PORT_FRAMING_ERRORS});
+
+    // fab_tx1_up low for one cycle with cells stored in port 1: a restart of its receiver
+    stored = 0;
+    for (int attempt = 0; attempt < 2000 && stored == 0; attempt++) begin
+      drive_point();
+      if (u_fabric.receive_beat[1] == 0 && env.model.egress[1].free_entries() <= ENTRY_COUNT - 2) begin
+        env.receive_held[1] = 1;
+        stored = ENTRY_COUNT - env.model.egress[1].free_entries();
+      end
+    end
+    if (stored == 0)
+      env.fail("port 1 never stored two cells");
+    played = env.data_chunks[1];
+    env.ingress_gap_until[1] = env.core_cycle + 2000;
+    env.tx_up[1] = 0;
+    drive_point();
+    env.tx_up[1] = 1;
+    dropped = env.core_cycle;
+    while (env.receive_up[1] && env.core_cycle < dropped + 100)
+      cycles(1);
+    env.note($sformatf("fab_rx1_up fell %0d cycles after fab_tx1_up fell for a cycle, %0d cells stored",
+                       env.core_cycle - dropped, stored));
+    env.receive_held[1] = 0;
+    while (!env.receive_up[1] && env.core_cycle < dropped + 1000)
+      cycles(1);
+    env.note($sformatf("fab_rx1_up rose %0d cycles after the drop", env.core_cycle - dropped));
+    if (!env.receive_up[1])
+      env.fail("fab_rx1_up never rose again after the drop");
+    if (env.data_chunks[1] - played < stored)
+      env.fail($sformatf("port 1 played %0d chunks of the %0d cells it stored", env.data_chunks[1] - played, stored));
+    launched = env.launches[1];
+    cycles(600);
+    if (env.launches[1] == launched)
+      env.fail("port 1 launched nothing after its link came back");
+    check_port_counters(0, '{1, 4});
     check_port_counters(1, '{2, 3});
+
+    // no more launches, entries drain, and every link is back at 32 credits
+    disconnect_ingress(0, 16, 0);
+    disconnect_ingress(1, 16, 5);
+    cycles(4 * 60);
+    check_idle_credits(8'h07);
     check_drained(8'h07);
   endtask
 
   task automatic test_framer();
+    localparam int OVERFLOW_SLACK = 16;
     logic [31:0] value;
+    longint reset_start;
+    longint reset_end;
+    int played_low;
+    int played_high;
     int lost;
     cycle_limit = 40000;
     bring_up(8'h07, 24);
@@ -1308,12 +1627,18 @@ module lupine_tb;
     drive_point();
     line_rst_n[0] = 0;
     env.line_reset_held[0] = 1;
-    cycles(30);
+    reset_start = env.core_cycle;
+    cycles(100);
+    played_low = env.model.egress[0].chunks.value_at(reset_start + OVERFLOW_SLACK);
+    played_high = env.model.egress[0].chunks.value_at(reset_start - OVERFLOW_SLACK);
     drive_point();
     line_rst_n[0] = 1;
     env.line_reset_held[0] = 0;
+    reset_end = env.core_cycle;
     env.egress_settle[0] = env.core_cycle + 40;
     cycles(150);
+    played_low = env.model.egress[0].chunks.value_at(reset_end - OVERFLOW_SLACK) - played_low;
+    played_high = env.model.egress[0].chunks.value_at(reset_end + OVERFLOW_SLACK) - played_high;
     register_read_raw(port_address(0, PORT_LINK_STATUS), value);
     if (value[10] !== 1'b1)
       env.fail($sformatf("LINK_STATUS %h shows no flush pending while the framer holds its ack", value));
@@ -1322,6 +1647,14 @@ module lupine_tb;
     if (value[10] !== 1'b0)
       env.fail($sformatf("LINK_STATUS %h still shows the flush pending", value));
     check_skipped(0);
+
+    // the chunks played while the line side is in reset are dropped and counted, give or take those at its edges
+    register_read_raw(port_address(0, PORT_EG_OVERFLOW), value);
+    env.note($sformatf("port 0 EG_OVERFLOW %0d after its line reset, %0d to %0d chunks played meanwhile", value,
+                       played_low, played_high));
+    if (value < played_low || value > played_high)
+      env.fail($sformatf("port 0 EG_OVERFLOW %0d after its line reset, %0d to %0d chunks played meanwhile", value,
+                         played_low, played_high));
 
     // answers later than the contract on the ODU4 port: the bound holds, late answers count in TX_LATE
     lost = env.model.ingress[1].lost_chunks - env.framer_dropped[1];
@@ -1348,11 +1681,17 @@ module lupine_tb;
       env.fail("port 1 skipped no phase at the outstanding bound");
     check_skipped(1);
 
-    // an empty answer with no request outstanding
+    // an empty answer with no request outstanding, and beats without a first beat outside any answer
     env.framer_stray_empty[2] = 1;
     env.model.counters[2].port[COUNT_FRAMER_ERRORS].add(env.core_cycle);
-    cycles(40);
-    register_read(port_address(2, PORT_FRAMER_ERRORS), value);
+    env.framer_stray_beats[0] = 6;
+    env.framer_stray_beats[2] = 6;
+    cycles(600);
+    for (int port = 0; port < 3; port += 2) begin
+      if (env.framer_stray_beats[port] != 0)
+        env.fail($sformatf("framer %0d found no idle cycle for its stray beats", port));
+      register_read(port_address(port, PORT_FRAMER_ERRORS), value);
+    end
 
     check_counters(1, '{PORT_NO_CREDIT, PORT_CREDIT_OVERFLOW, PORT_FRAMER_ERRORS, PORT_FRAMING_ERRORS});
     check_port_counters(1, '{2});
@@ -1406,16 +1745,27 @@ module lupine_tb;
       env.fail("port 0 egress never came back after its line reset");
     check_port_counters(1, '{2, 3});
 
-    // core reset alone: SLVERR meanwhile, a read in the first cycle after it, and a cell while frx_up is low
+    // core reset alone: SLVERR meanwhile and for a read in flight, a read in the first cycle after it, and a cell
+    // while frx_up is low
     for (int port = 0; port < 2; port++) begin
       env.ingress_gap_until[port] = longint'(1) << 40;
       env.resync_egress(port, longint'(1) << 40);
     end
     env.framer_spray[0] = 1;
     env.framer_spray[1] = 1;
+    // the reset reaches port 0 while it serves a counter read
+    request = env.read_request(channel_counter(0, 3, COUNT_TX_IDLE));
+    env.axi_requests.push_back(request);
+    do
+      cycles(1);
+    while (axi_arvalid !== 1'b1);
     drive_point();
     core_rst_n = 0;
     env.core_reset_held = 1;
+    while (!request.done)
+      @(u_axi.finished);
+    if (request.response !== RESPONSE_SLVERR)
+      env.fail($sformatf("read in flight at the core reset answered %b", request.response));
     cycles(4);
     env.framer_running[0] = 0;
     env.framer_running[1] = 0;
@@ -1538,6 +1888,8 @@ module lupine_tb;
     #(20000.0);
     core_clocks_held = 0;
     line_clocks_held = 0;
+    // the scan clock runs on in functional mode, where no register may take it
+    scan_clock_on = 1;
     reset_all();
     for (int port = 0; port < PORT_COUNT; port++)
       env.tx_up[port] = 1;
