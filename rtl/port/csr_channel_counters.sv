@@ -2,7 +2,9 @@ module csr_channel_counters #(
   parameter int CHANNELS = 32
 ) (
   input  logic        clk,
-  input  logic        rst_n,input  logic        slot_event_valid,
+  input  logic        rst_n,
+
+  input  logic        slot_event_valid,
   input  logic        slot_event_kind,
   input  logic [5:0]  slot_event_channel,
   input  logic        burst_event_valid,

@@ -1,6 +1,8 @@
 module egress_calendar (
   input  logic       clk,
-  input  logic       rst_n,input  logic       playout_next,
+  input  logic       rst_n,
+
+  input  logic       playout_next,
   input  logic       playout_read,
   input  logic [6:0] playout_index,
   output logic       entry_active,

@@ -1,6 +1,8 @@
 module egress_entries (
   input  logic        clk,
-  input  logic        rst_n,input  logic        claim_valid,
+  input  logic        rst_n,
+
+  input  logic        claim_valid,
   input  logic [4:0]  claim_entry,
   input  logic [10:0] claim_tag,
   input  logic [1:0]  claim_phase,

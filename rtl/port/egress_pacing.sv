@@ -2,7 +2,9 @@ module egress_pacing #(
   parameter int CHANNELS = 32
 ) (
   input  logic       clk,
-  input  logic       rst_n,input  logic [1:0] slot_phase,
+  input  logic       rst_n,
+
+  input  logic [1:0] slot_phase,
 
   input  logic       pace_valid,
   input  logic [5:0] pace_channel,

@@ -1,6 +1,8 @@
 module egress_playout (
   input  logic         clk,
-  input  logic         rst_n,input  logic [15:0]  slot_count,
+  input  logic         rst_n,
+
+  input  logic [15:0]  slot_count,
   input  logic [1:0]   slot_phase,
   input  logic         slot_aligned,
   input  logic [5:0]   slot_delay,

@@ -1,6 +1,8 @@
 module ingress_connection_table (
   input  logic        clk,
-  input  logic        reset_n,input  logic        conn_write,
+  input  logic        reset_n,
+
+  input  logic        conn_write,
   input  logic [6:0]  conn_index,
   input  logic [13:0] conn_wdata,
   output logic [13:0] conn_rdata,
@@ -13,14 +15,14 @@ module ingress_connection_table (
   logic [6:0]  lookup_index_q;
   logic [13:0] lookup_group [8];
 
-  // rows, each behind its own clock gate, all open in reset to clear the active bits
+  // rows, each behind its own clock gate, all open in reset to clear them
   for (genvar row = 0; row < 128; row++) begin : g_row
     logic [13:0] row_data;
 
     always_ff @(posedge clk) begin
       if (!reset_n || (conn_write && conn_index == row)) begin
         row_data[13]   <= reset_n & conn_wdata[13];
-        row_data[12:0] <= conn_wdata[12:0];
+        row_data[12:0] <= reset_n ? conn_wdata[12:0] : 13'd0;
       end
     end
 

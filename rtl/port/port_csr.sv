@@ -2,7 +2,9 @@ module port_csr #(
   parameter int CHANNELS = 32
 ) (
   input  logic        clk,
-  input  logic        rst_n,input  logic        csr_valid,
+  input  logic        rst_n,
+
+  input  logic        csr_valid,
   input  logic        csr_write,
   input  logic [11:0] csr_addr,
   input  logic [31:0] csr_wdata,

@@ -6,7 +6,9 @@ module port_egress #(
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         line_clk,
-  input  logic         line_reset_n,input  logic [15:0]  slot_count,
+  input  logic         line_reset_n,
+
+  input  logic [15:0]  slot_count,
   input  logic [1:0]   slot_phase,
   input  logic         slot_aligned,
   input  logic [5:0]   slot_delay,
