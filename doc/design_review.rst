@@ -152,7 +152,8 @@ specification unless another document is named. Runs are tests of the top testbe
      - An ODU4 weight of round(1024 x 104.79 / 105.75) = 1015 paces AIS at 104.82 Gb/s, above the 104.79 Gb/s line
        bus. With every cell of the channel lost, the egress FIFO overflows after about 150 us.
      - Weight 1014 (rounded down) and a weight rule per port (AIS pacing).
-     - ``ais_pacing`` (an ODU4 lost for 1 ms, EG_OVERFLOW stays 0)
+     - ``ais_pacing`` (an ODU4 lost for 64 calendar periods, 745 AIS chunks where the weight paces 744,
+       EG_OVERFLOW stays 0)
    * - SZ-3
      - high
      - With round-robin banks, a link that pauses one cycle before every beat wins every meeting with a port that
@@ -194,22 +195,26 @@ specification unless another document is named. Runs are tests of the top testbe
      - high
      - Link message model. After its own reset the sender reloads 32 credits because ``ftx_up`` is still high, while its old cell is still in flight, so credits are no longer conserved.
      - The credit counter loads 32 once per rise of ``ftx_up`` or once after the port's reset, and only in a cycle in which ``ftx_up`` and the port's own ``frx_up`` are both high. Until then it stays 0 and ignores credits. Restarts are edge-triggered, since a level-coupled restart deadlocks in the model (Link reset).
-     - message model; bench: linkreset
+     - message model; ``linkreset`` (port 1's sender across a one-cycle drop of ``fab_tx1_up`` with cells stored,
+       never more than 32 cells outstanding; the fabric checks the reload rule every cycle in all runs)
    * - M-2
      - high
      - Link message model. Nothing restarts a receiver when the far port goes down, so its entries and credit count outlive the far end's restart.
      - A fall of ``ftx_up`` restarts the port's receiver. ``frx_up`` falls, the open cell is abandoned, pending credits are discarded and no credit is returned while ``frx_up`` is low. Stored entries are still played and freed at their playout (Link reset, Credits).
-     - message model; bench: linkreset
+     - message model; ``linkreset`` (a one-cycle drop of ``fab_tx1_up`` with two cells stored: ``fab_rx1_up`` falls
+       within 4 cycles, no credit while it is low, both cells still played, rise 99 cycles later)
    * - M-3
      - high
      - Link message model. ``frx_up`` rises right after a reset while cells or credits of the old link are still in flight.
      - ``frx_up`` rises only when every entry is free and Q = 32 quiet cycles have passed since the last reset release, restart, received beat, freed entry or sent credit. Q exceeds the link round trip with the sampling at both ends, and each level of ``frx_up`` lasts at least Q cycles (Link reset).
-     - message model; bench: linkreset
+     - message model; ``linkreset`` (port 2 reset in mid-cell: ``fab_rx2_up`` rises 37 cycles after the last beat,
+       FRAMING_ERRORS 0, exactly 32 credits after the rise)
    * - M-4
      - low
      - Link message model. The later beats of a cell dropped at beat 0 are counted as FRAMING_ERRORS.
      - A cell dropped at beat 0 stays open as a discarded cell until its last beat, and its later beats are neither written nor counted as framing errors (Receive and write).
-     - message model; bench: linkreset
+     - message model; ``reorder`` and ``bankstress`` (late, early and duplicate cells of four beats, each one
+       credit and one drop count, FRAMING_ERRORS 0; a cell whose entry is freed between beat 0 and beat 3)
    * - M-5
      - high
      - Egress pipeline model. With one write FIFO per port, two ports with one-cycle pauses inside cells make one queue grow by a beat every two cycles, and a queue of 8 overflows after about 20 cycles (the cause of SZ-6).

@@ -312,8 +312,8 @@ The block sends requests and the framer answers every request once, in request o
    * - any beat or empty flag while the line side is in reset or ``lrx_flush`` is high
      - ignored, not counted
 
-Flush handshake. After a line, core or port reset the line side raises ``lrx_flush`` in its first cycle out of
-reset. The framer then discards every pending request and any answer in progress, stops answering, and raises
+Flush handshake. The line side holds ``lrx_flush`` high while it is in reset, so after a line, core or port
+reset the request to flush stands from the first cycle of the reset on. The framer then discards every pending request and any answer in progress, stops answering, and raises
 ``lrx_flush_ack``, which it holds while ``lrx_flush`` is high. The block lowers ``lrx_flush`` two line cycles after
 ``lrx_flush_ack`` is first high on the pins. The framer lowers ``lrx_flush_ack`` after ``lrx_flush`` falls, and
 treats every request after that fall as new. ``lrx_flush_ack`` is ignored while ``lrx_flush`` is low. The block
@@ -668,9 +668,9 @@ Resets at the pins
      - AXI ready and valid outputs low
      - transactions accepted in the first cycle after the synchronized reset ends
    * - ``line_rst_n<p>``
-     - ``lrx_req``, ``lrx_flush`` and ``ltx_valid`` of port p low. Fabric pins unchanged
-     - ``lrx_flush`` high in the first line cycle, requests after the handshake. Beats on ``lrx`` in that first
-       cycle are ignored
+     - ``lrx_req`` and ``ltx_valid`` of port p low, ``lrx_flush`` high. Fabric pins unchanged
+     - ``lrx_flush`` stays high until the handshake, requests after it. Beats on ``lrx`` before the handshake
+       are ignored
    * - port reset (removal, or provisioning before release)
      - port p's fabric, ``wr``, ``rd`` and ``csr`` outputs low, ``fab_rx<p>_up`` low
      - accepts configuration in the first cycle, ``frx_up`` rises 33 cycles or more later, framer flush as above

@@ -572,8 +572,8 @@ the top.
    * - ``line_rst_n<p>``
      - port p's line side, ``lrx`` and ``ltx`` logic and the line side of its three FIFOs
      - the core side of port p's FIFOs resets through a synchronizer. The port's active phases launch idle cells
-       counted in SKIPPED until the framer flush ends, and chunks played meanwhile are dropped and counted in
-       EG_OVERFLOW. The fabric links, entries and credits are not affected
+       counted in SKIPPED until the framer flush ends, and chunks played while the line side is in reset are
+       dropped and counted in EG_OVERFLOW. The fabric links, entries and credits are not affected
    * - port reset of port p
      - port p's core side, entries freed, tag queue and counters cleared
      - a link reset of both fabric links (see Link reset), the line side resets and flushes its framer, the top
@@ -596,8 +596,8 @@ level may still show the old high value.
 Framer flush
 ~~~~~~~~~~~~
 
-Answers requested before a reset must never pair with new requests. After any line, core or port reset the line
-side raises ``lrx_flush`` when it leaves reset. Until it sees ``lrx_flush_ack`` high it ignores every ``lrx``
+Answers requested before a reset must never pair with new requests. The line side holds ``lrx_flush`` high
+while it is in reset, so after any line, core or port reset the flush is requested. Until it sees ``lrx_flush_ack`` high it ignores every ``lrx``
 beat and empty flag and issues no request. It then drops ``lrx_flush`` and resumes. The framer's side of the
 handshake is in the interface.
 
