@@ -56,11 +56,59 @@ set_output_delay {*}$core -min 0 $band_outputs
 set_input_delay {*}$core -max 300 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 
-# scan chains enter and leave on the band side, and carry nothing while scan_en is 0
-set_input_delay {*}$core -max 500 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Scan chains enter and leave on the band side, and carry nothing while scan_en is 0. Each chain shifts on one clock
+# tree, and its two ports are timed on that tree's clock, so that no port path crosses between the clocks. Before the
+# chains are stitched, the ports drive nothing and take the core clock.
+set line_pins {}
+foreach pin [all_registers -clock line_clk -data_pins] {
+  dict set line_pins [get_full_name $pin] 1
+}
+set core_scan_inputs {}
+set line_scan_inputs {}
+foreach port [get_ports {scan_in[*]}] {
+  set line_chain 0
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    if {[dict exists $line_pins [get_full_name $pin]]} {
+      set line_chain 1
+    }
+  }
+  if {$line_chain} {
+    lappend line_scan_inputs $port
+  } else {
+    lappend core_scan_inputs $port
+  }
+}
+set line_clock_pins {}
+foreach pin [all_registers -clock line_clk -clock_pins] {
+  dict set line_clock_pins [get_full_name $pin] 1
+}
+set core_scan_outputs {}
+set line_scan_outputs {}
+foreach port [get_ports {scan_out[*]}] {
+  set line_chain 0
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    if {[dict exists $line_clock_pins [get_full_name $pin]]} {
+      set line_chain 1
+    }
+  }
+  if {$line_chain} {
+    lappend line_scan_outputs $port
+  } else {
+    lappend core_scan_outputs $port
+  }
+}
+set_input_delay {*}$core -max 500 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 500 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+if {[llength $line_scan_inputs]} {
+  set_input_delay {*}$line -max 500 $line_scan_inputs
+  set_input_delay {*}$line -min 0 $line_scan_inputs
+}
+if {[llength $line_scan_outputs]} {
+  set_output_delay {*}$line -max 500 $line_scan_outputs
+  set_output_delay {*}$line -min 0 $line_scan_outputs
+}
 
 # The raw line reset is asynchronous at the pin and reaches only the first stage of its synchronizer, so one line
 # period bounds it and hold is not checked.

@@ -15,6 +15,18 @@ foreach port {0 1 2 3 4 5 6 7} {
   set_clock_uncertainty -hold 8 [get_clocks line_clk$port]
 }
 
+# Each framer is clocked in step with the line registers of its partition, whose tree this level sees only in the
+# partition's timing view, so its bus counts from a virtual clock that arrives with them, as the partition's own
+# constraints count it from their mean arrival. Synthesis, where the partition has no view yet, takes 0.
+source [file join [file dirname [info script]] views.tcl]
+set line_insertion [block_clock_insertion lupine_port line_clk]
+foreach port {0 1 2 3 4 5 6 7} {
+  create_clock -name line_clk${port}_framer -period 1221.4
+  set_clock_latency -source $line_insertion [get_clocks line_clk${port}_framer]
+  set_clock_uncertainty -setup 37 [get_clocks line_clk${port}_framer]
+  set_clock_uncertainty -hold 8 [get_clocks line_clk${port}_framer]
+}
+
 # functional mode, with the core and configuration roots on their own clocks and scan shift off
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
@@ -51,9 +63,9 @@ set_input_delay {*}$core -min 0 $fabric_inputs
 set_output_delay {*}$core -max 445 $fabric_outputs
 set_output_delay {*}$core -min 0 $fabric_outputs
 
-# framer buses, each on its port's line clock
+# framer buses, each on its framer's clock
 foreach port {0 1 2 3 4 5 6 7} {
-  set line [at_mean_arrival line_clk$port]
+  set line [list -clock line_clk${port}_framer]
   set framer_inputs [get_ports -filter "direction == input" lrx${port}_*]
   set framer_outputs [get_ports "lrx${port}_req lrx${port}_req_chan[*] lrx${port}_flush ltx${port}_*"]
   set_input_delay {*}$line -max 550 $framer_inputs
@@ -67,6 +79,10 @@ set_input_delay {*}$core -max 445 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 445 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# Nothing reads a partition's chain input while scan_en is 0, so only its hold is checked here, and shift mode
+# times it whole.
+set_false_path -setup -to [get_pins {u_port*/scan_in[*]}]
 
 # A scan output shows the last register of its chain, which runs from the far partition across the band to this
 # edge. Nothing samples it while scan_en holds the chains in functional mode, so only its hold is checked here, and

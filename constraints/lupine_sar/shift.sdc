@@ -26,11 +26,18 @@ set scan [at_mean_arrival scan_clk]
 
 # every port, scan or functional, with 3 ns of the 10 ns scan period outside
 set inputs [get_ports -filter "direction == input" {scan_en scan_in[*] fab_* axi_* lrx*}]
-set outputs [all_outputs]
+set framer_outputs [get_ports {lrx*_req lrx*_req_chan[*] lrx*_flush ltx*}]
+set outputs [get_ports -filter "direction == output" {scan_out[*] fab_* axi_*}]
 set_input_delay {*}$scan -max 3000 $inputs
 set_input_delay {*}$scan -min 0 $inputs
 set_output_delay {*}$scan -max 3000 $outputs
 set_output_delay {*}$scan -min 0 $outputs
+
+# The framer buses leave the partitions' line registers, which the scan clock reaches through the line clock pins
+# with no tree at this level, about 250 ps before this level's own registers. They count from the clock's edge at
+# the pins.
+set_output_delay -clock scan_clk -max 3000 $framer_outputs
+set_output_delay -clock scan_clk -min 0 $framer_outputs
 
 # The raw resets are asynchronous at the pins. Each reaches only the first stage of its synchronizer, here or in its
 # partition, so one scan period bounds it and hold is not checked.

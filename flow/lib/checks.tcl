@@ -27,17 +27,61 @@ proc strict_query {command arguments} {
   return [::sta::$command {*}$arguments]
 }
 
-proc read_constraints {file} {
+proc read_constraints {file {mode ""}} {
   global constraint_queries
   foreach command $constraint_queries {
     proc ::$command {args} "strict_query $command \$args"
   }
-  set failed [catch {read_sdc $file} message options]
+  rename ::set_input_delay ::flow_set_input_delay
+  proc ::set_input_delay {args} {early_input_delay $args}
+  set mode_option [expr {$mode == "" ? {} : [list -mode $mode]}]
+  set failed [catch {read_sdc {*}$mode_option $file} message options]
   foreach command $constraint_queries {
     rename ::$command {}
     namespace eval :: [list namespace import -force ::sta::$command]
   }
+  rename ::set_input_delay {}
+  rename ::flow_set_input_delay ::set_input_delay
   return -options $options $message
+}
+
+# The router's timer counts a reference pin's late clock arrival on the early side of an input delay too, where
+# sign-off counts its early arrival, 20 ps sooner at the fast corner behind the partition's tree. An early delay moves by the
+# pin's largest gap between the two, so that hold from the inputs is repaired as sign-off times it.
+proc early_input_delay {arguments} {
+  set reference [lsearch -exact $arguments -reference_pin]
+  if {"-min" ni $arguments || $reference < 0} {
+    return [::flow_set_input_delay {*}$arguments]
+  }
+  set pin [lindex $arguments $reference+1]
+  set words {}
+  set value ""
+  for {set index 0} {$index < [llength $arguments]} {incr index} {
+    set word [lindex $arguments $index]
+    if {$word in {-clock -reference_pin}} {
+      lappend words $word [lindex $arguments [incr index]]
+    } elseif {$value == "" && [string is double -strict $word]} {
+      set value $word
+      lappend words @value
+    } else {
+      lappend words $word
+    }
+  }
+  set gap [clock_arrival_gap $pin]
+  set words [lreplace $words [lsearch -exact $words @value] [lsearch -exact $words @value] [expr {$value - $gap}]]
+  return [::flow_set_input_delay {*}$words]
+}
+
+# the largest difference of late and early clock arrival at a pin, over the scenes of the mode
+proc clock_arrival_gap {pin} {
+  set gap 0.0
+  foreach scene [sta::scenes] {
+    set text [report_text [list report_arrival -scene [$scene name] -digits 6 $pin]]
+    if {[regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      set gap [expr {max($gap, $late - $early)}]
+    }
+  }
+  return $gap
 }
 
 # check_setup clean, but for endpoints that a set_max_delay alone times

@@ -395,3 +395,77 @@ proc stitch_scan_chains {count report} {
   close $file
   puts [exec cat $report]
 }
+
+# The next element of a chain behind a net: a scan flop's SI, a lockup latch's D or a scan output, reached through
+# buffers and inverters. Returns the pin (iterm or bterm) and the inversions on the way.
+proc chain_successor {net} {
+  set found {}
+  set pending [list [list $net 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net inversions
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] == "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list $bterm $inversions]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin == "SI" || [string match DLL* $master] && $pin == "D"} {
+        lappend found [list $iterm $inversions]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend pending [list [[$inst findITerm Y] getNet] $inversions]
+      } elseif {[regexp {^INV} $master]} {
+        lappend pending [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "scan: [$net getName] leads to [llength $found] chain elements, not one"
+  }
+  return [lindex $found 0]
+}
+
+# The chains as the netlist has them, one line for each element from scan_in to scan_out, with the clock tree and
+# the parity of the inversions from the scan input to the element's data pin. Names are the netlist's, without the
+# escapes of the database. Every scan flop lies on one chain.
+proc write_scan_chains {file} {
+  set block [ord::get_db_block]
+  set out [open $file w]
+  puts $out [join {chain position instance cell tree inverted} "\t"]
+  set seen 0
+  for {set index 0} {[set input [$block findBTerm "scan_in\[$index\]"]] != "NULL"} {incr index} {
+    set net [$input getNet]
+    set parity 0
+    for {set position 0} {1} {incr position} {
+      lassign [chain_successor $net] pin inversions
+      set parity [expr {($parity + $inversions) % 2}]
+      if {[string match *BTerm* $pin]} {
+        puts $out [join [list $index $position [$pin getName] port - $parity] "\t"]
+        break
+      }
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      set name [string map {"\\\[" "\[" "\\\]" "\]"} [$inst getName]]
+      puts $out [join [list $index $position $name $master [clock_root [$inst findITerm CLK]] $parity] "\t"]
+      if {[string match SDFH* $master]} {
+        set net [[$inst findITerm QN] getNet]
+        set parity [expr {1 - $parity}]
+        incr seen
+      } else {
+        set net [[$inst findITerm Q] getNet]
+      }
+    }
+  }
+  close $out
+  set flops [llength [scan_flops]]
+  if {$seen != $flops} {
+    error "scan: the chains hold $seen of the $flops scan flops"
+  }
+  puts "scan: $index chains hold all $flops scan flops; see $file"
+}

@@ -5,8 +5,9 @@ link_design lupine_sar
 apply_constraints
 swap_scan_flops scan_en
 
-# two rows of four partitions with 10 um channels, the band between them sized from the crossbar's cut;
-# partitions step by 1.728 x 4.32 um so that their tracks and rows meet the top's
+# Two rows of four partitions with 10 um channels, and the band between them sized from the crossbar's cut: 110 um
+# at least, on the row grid. At 86.4 um the global route overflowed on M2, M4 and M6 beside the banks nearest the
+# centre. Partitions step by 1.728 x 4.32 um so that their tracks and rows meet the top's.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set partition [$db findMaster lupine_port]
@@ -16,7 +17,7 @@ set partition_height [expr {double([$partition getHeight]) / $micron}]
 set channel 10.368
 set edge_x 5.184
 set edge_y 4.32
-set band 86.4
+set band 112.32
 set die_width [expr {2 * $edge_x + 4 * $partition_width + 3 * $channel}]
 set die_width [expr {ceil($die_width / 1.728) * 1.728}]
 set die_height [expr {2 * $edge_y + 2 * $partition_height + $band}]

@@ -4,7 +4,11 @@ load_stage 4_scan
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# A buffer at each port that switches, beside its pin. Clock inputs and inputs that the constraints hold constant
+# get theirs one by one, the clocks a strong one.
 estimate_parasitics -placement
+buffer_ports
+buffer_remaining_inputs BUFx4f_ASAP7_75t_SL $trunk_buffer
 repair_design
 repair_timing -setup
 detailed_placement

@@ -34,6 +34,9 @@ add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 pdngen
 
+# the port pins at the north and south edges stand on M5 tracks, some of which the straps take
+clear_pins_of_straps M5 0.072
+
 # the platform gives M8 and M9 no resistance; values of the extraction rules
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,47 @@
+set stage_corners {slow typical fast}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+
+# the routed layout, timed on its extracted wires
+load_stage 7_route
+set_routing_layers -signal M2-M7 -clock M4-M7
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+refresh_port_budgets
+report_corner_timing 8_eco_routed
+
+report_clock_regions $::env(REPORTS_DIR)/8_eco_routed.clock
+
+# The routed clock wires take about half the delay that the placement's estimate gave them, so the pads are set
+# again on the extracted wires, with their new cells between the fixed ones.
+remove_fillers
+set state [layout_state]
+global_route -start_incremental
+lock_unchanged $state LOCKED
+balance_clock_pads 3 {}
+lock_unchanged $state PLACED
+route_touched_nets $state
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+refresh_port_budgets
+report_clock_regions $::env(REPORTS_DIR)/8_eco.clock
+
+# Repairs resize and add cells between the fixed ones; only the nets they touch lose their wires, and the trunk,
+# the pads and the gates stay as they are. Setup is repaired only where it fails, since a repair of met paths
+# resizes thousands of cells.
+set state [layout_state]
+global_route -start_incremental
+repair_design
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 5} {
+  repair_timing -setup -setup_margin 5 -skip_cell_moves
+}
+repair_timing -hold -hold_margin 10 -skip_cell_moves
+lock_unchanged $state LOCKED
+detailed_placement
+lock_unchanged $state PLACED
+fill_rows
+check_placement -verbose
+route_touched_nets $state
+check_antennas -report_file $::env(REPORTS_DIR)/8_eco.antenna
+
+global_connect
+check_supplies
+save_stage 8_eco
