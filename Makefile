@@ -34,14 +34,32 @@ place: place-port
 
 check: check-placed-port
 
-# whole runs, the partition first, since the top reads the partition's views and its report
-signoff: signoff-port signoff-sar
+# whole runs, the partition first, since the top reads the partition's views and its report; then the project's own
+# measurements on the final layouts
+signoff: signoff-port signoff-sar measure-final
 
-signoff-port: $(PNR_ROOT)/lupine_port/final.def
+signoff-port: route-port
 	$(SIGNOFF) run signoff/lupine_port.toml
 
-signoff-sar: signoff-port $(PNR_ROOT)/lupine_sar/final.def
+signoff-sar: signoff-port route-sar
 	$(SIGNOFF) run signoff/lupine_sar.toml
+
+.PHONY: measure-final
+measure-final: route-port route-sar
+	$(MAKE) measure control-outputs MEASURE_STAGE=final
+
+# the hand-off views of each level: GDS, LEF, Liberty per corner, netlist, parasitics and constraints
+HANDOFF = $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: route-port route-sar
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/lupine_port $(HANDOFF)/lupine_sar
+	cp $(PNR_ROOT)/lupine_port/final.gds $(PNR_ROOT)/lupine_port/final.v $(PNR_ROOT)/lupine_port/final.spef \
+	   $(PNR_ROOT)/lupine_port/lupine_port.lef $(PNR_ROOT)/lupine_port/lupine_port_*.lib \
+	   constraints/lupine_port/func.sdc constraints/lupine_port/shift.sdc $(HANDOFF)/lupine_port/
+	cp $(PNR_ROOT)/lupine_sar/final.gds $(PNR_ROOT)/lupine_sar/final.v $(PNR_ROOT)/lupine_sar/final.spef \
+	   constraints/lupine_sar/func.sdc constraints/lupine_sar/shift.sdc $(HANDOFF)/lupine_sar/
 
 # constraints and taps before routing, the partition on its placed layout and the top on its synthesized netlist
 # with the placed partition's views
@@ -50,17 +68,32 @@ early: early-port early-sar
 early-port: $(PLACED_PORT).def
 	$(SIGNOFF) run signoff/lupine_port.toml --early $(PLACED_PORT).def
 
-PORT_VIEWS = $(PNR_ROOT)/lupine_port
+PORT_PLACED_VIEW_DIR = $(PNR_ROOT)/lupine_port/placed_views
 
-early-sar: $(SYN_SAR_NETLIST) $(foreach corner,slow typical fast,$(PORT_VIEWS)/lupine_port_$(corner).lib)
-	$(SIGNOFF) run signoff/lupine_sar.toml --early $(SYN_SAR_NETLIST) -D port_views=$(PORT_VIEWS)
+early-sar: $(SYN_SAR_NETLIST) $(PORT_PLACED_VIEWS)
+	$(SIGNOFF) run signoff/lupine_sar.toml --early $(SYN_SAR_NETLIST) -D port_views=$(PORT_PLACED_VIEW_DIR)
 
-# the partition is tested where it stands in the top's bench
+# the partition is tested where it stands in the top's bench; each run of one configuration has its own folder
 bench-port:
-	$(SIGNOFF) run signoff/lupine_port.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/lupine_port.toml --only lock,design,bench,mutants
 
 bench-sar:
 	$(SIGNOFF) run signoff/lupine_sar.toml --only lock,design,bench,mutants
 
+.PHONY: coverage coverage-port coverage-sar
+coverage: coverage-port coverage-sar
+
+coverage-port:
+	$(SIGNOFF) run signoff/lupine_port.toml --only coverage --out $(BUILD)/signoff/lupine_port.coverage
+
+coverage-sar:
+	$(SIGNOFF) run signoff/lupine_sar.toml --only coverage --out $(BUILD)/signoff/lupine_sar.coverage
+
+# the scan chains of the placed partition shift, and a chain cut one flop short is seen to fail
+.PHONY: scan-shift-placed
+scan-shift-placed: $(PLACED_PORT).v
+	$(MAKE) scan-shift-port scan-shift-fault MEASURE_STAGE=5_place
+
 # the landing check, one step after another, which .ci/run runs in lanes side by side
-ci: bench-port bench-sar place-port synth-sar equiv-port check-placed-port early-port early-sar
+ci: bench-port bench-sar coverage-port coverage-sar place-port synth-sar equiv-port check-placed-port early-port \
+	early-sar control-outputs control-outputs-fault scan-shift-placed

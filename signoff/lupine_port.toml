@@ -1,6 +1,10 @@
 include = "signoff/lupine_port.limits.toml"
 design = "designs/lupine_port.json"
 
+# The workload runs on eight copies of the final netlist of 52,000 cells in the top's bench, which took over the
+# standard 40 minutes.
+patience = 3
+
 [files]
 synth = "build/syn/lupine_port/lupine_port.v"
 def = "build/pnr/lupine_port/final.def"
@@ -78,13 +82,6 @@ names = ["csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "cs
          "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]",
          "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]"]
 reason = "no writable register of the partition uses bits 14 to 30, and bit 31 is the active bit of the table entries"
-
-[[crossing]]
-scheme = "other"
-from = ["u_*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "each chain's last flop drives its scan output, which nothing reads while scan_en is 0"
 
 [[crossing]]
 scheme = "synchroniser"
