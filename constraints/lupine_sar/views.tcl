@@ -29,7 +29,8 @@ proc block_clock_insertion {cell pin} {
       error "[lindex $files 0] gives no $side clock tree path for $pin"
     }
     set values [string first "values(\"" $text $at]
-    set first [lindex [split [string range $text [expr {$values + 8}] [string first "\"" $text [expr {$values + 8}]]] ,] 0]
+    set close [string first "\"" $text [expr {$values + 8}]]
+    set first [lindex [split [string range $text [expr {$values + 8}] [expr {$close - 1}]] ,] 0]
     set total [expr {$total + [string trim $first]}]
   }
   return [expr {$total / 2}]
