@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is one run that decided something. Slack figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
-and the constraints' uncertainty, in ps. Placed figures use ideal clocks and placement-estimated wires. Global
-route, detailed route and DRC have not been run yet, so those columns read "not run".
+and the constraints' uncertainty, in ps. Placed figures use ideal clocks and placement-estimated wires; routed
+figures use propagated clocks and extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -85,3 +85,47 @@ route, detailed route and DRC have not been run yet, so those columns read "not 
      - not run
      - workload 104.764 Gb/s
      - placement
+   * - route-1
+     - lupine_port
+     - clock trees, routing M1-M6, repair, GDS (flow's reports)
+     - ba30398 (RTL), 1f153aa (flow)
+     - +18.0
+     - 0
+     - +34.0
+     - 2 gcells, 1 track each (global route)
+     - 0 (router)
+     - 52.7%, die 164.16 x 142.56 um
+     - routing
+   * - signoff-1
+     - lupine_port
+     - first whole sign-off run of route-1
+     - ba30398 (RTL), 1f153aa (flow)
+     - +33.0
+     - 0
+     - +30.5 func, -5.3 shift
+     - as route-1
+     - 0
+     - 11,917 um2 of 22,745 um2
+     - routing
+   * - route-1
+     - lupine_sar
+     - own trunk and H, routing M1-M7, ECO, GDS (flow's reports)
+     - f75e9e8 (RTL), 1f153aa (flow)
+     - -15.7
+     - -127.0
+     - -42.7
+     - 3,635 gcells at global route
+     - router report empty; sign-off DRC not run yet
+     - die 699.84 x 380.16 um
+     - routing
+   * - mutants-2
+     - both
+     - mutants with the link and write-queue tests
+     - 3e007c6
+     - caught 28 of 30 (top), 29 of 30 (partition)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - routing

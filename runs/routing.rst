@@ -1,0 +1,126 @@
+Routing of both levels and the first whole sign-off run
+=======================================================
+
+Partition, route-1 and signoff-1
+--------------------------------
+
+RTL of commit ba30398 (link restart rules, guards G = 4 and G3 = 3), flow of commit 1f153aa. The partition went
+from placement through its clock trees, global routing, detailed routing on M1 to M6, a repair round on the routed
+database and the final stage to GDS, and its views were written from the routed database and the extracted
+parasitics, one corner a session.
+
+Slack by stage, in ps, at the slow corner in functional mode, from the flow's own reports (5% OCV, the
+constraints' uncertainty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS
+     - Note
+   * - placement
+     - +42.4
+     - not timed
+     - ideal clocks
+   * - clock tree, before repair
+     - -50.7 (58 endpoints)
+     - -63.5 (707 endpoints)
+     - propagated clocks; the port budgets follow the tree
+   * - clock tree, repaired
+     - +0.2
+     - +30.9
+     -
+   * - global route, first
+     - -2.4 (1 endpoint)
+     - +31.2
+     - two gcells over by one track
+   * - global route, repaired
+     - +10.6
+     - +32.4
+     -
+   * - routed and repaired
+     - +18.0
+     - +30.6
+     - no router violations
+   * - final
+     - +18.0
+     - +34.0
+     -
+
+The first whole sign-off run of the partition (signoff-1) read this layout. It passed lock, design, bench (12 runs,
+104.79 Gb/s), coverage (99.8% of lines, 99.4% of branches), size, equivalence, the RTL and structure checks,
+crossings, placement, macros, grid, routing (no violations), antenna, DRC (0), LVS, corners, parasitics, clocks,
+electrical, sdc, constrained and exceptions. Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow (SS)
+     - Typical (TT)
+     - Fast (FF)
+   * - setup, functional
+     - +33.0 ps
+     - +136.4 ps
+     - +188.8 ps
+   * - hold, functional
+     - +30.5 ps
+     - +19.8 ps
+     - +9.2 ps
+   * - hold, shift
+     - -5.3 ps (3 endpoints)
+     - -9.2 ps (3 endpoints)
+     - -11.3 ps (5 endpoints)
+
+Placed cells 51,952 (42,003 synthesized), cell area 11,917 um2 in a core of 22,745 um2 (52.7%), wire 386,650 um.
+It failed on:
+
+- gatesim: every run on the synthesized netlist stopped at time 0, because the bench judged the framer bus before
+  the first reset had acted on a random start. The bench now judges outputs from the first reset on. The final
+  netlist's build in the simulator did not end within 60 minutes (patience 3).
+- power and ir: the workload run on the final netlist gave no verdict within the time-out.
+- mutants at 25 of 30 with the bench of that time; the bench of commit 3e007c6 catches 29 of 30 (19 of 20 in
+  control logic).
+- shift-mode hold at the scan endpoints in the table above.
+
+The project's own measurements of the same layout (make measure with MEASURE_STAGE=final): SLVT cells 2,712 of
+51,952 (5.2%), static IR drop 0.399% on VDD and 0.373% on VSS (limit 0.5%), core clock tree 176.3 to 194.3 ps with
+18.0 ps of skew and line clock tree 206.8 to 218.3 ps with 11.6 ps of skew at the slow corner, from the
+partition's clock pins. The scan shift simulation passed on all eight chains (22,487 flops, 2,782 to 2,859 a
+chain).
+
+Top, route-1
+------------
+
+RTL of commit f75e9e8 (write queues per port and bank) with the partition's route-1 views, flow of commit 1f153aa.
+The top's own trunk runs from the root mux at the west edge along the band to the centre, then by a two-level H to
+the four column taps, with the nine regional gates. Signals are routed on M1 to M7 and the grid reaches M9.
+Global routing left 3,635 congested gcells, most along the band, and detailed routing ended with an empty
+violation report. Final stage, from the flow's own report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS, functional
+     - Hold WNS, functional
+     - Hold WNS, shift
+   * - slow
+     - -15.7 ps (15 endpoints)
+     - -42.7 ps (6 endpoints)
+     - -42.5 ps (6 endpoints)
+   * - typical
+     - +149.6 ps
+     - -32.9 ps (6 endpoints)
+     - -32.9 ps (7 endpoints)
+   * - fast
+     - +224.7 ps
+     - -32.6 ps (62 endpoints)
+     - -32.4 ps (64 endpoints)
+
+The worst setup paths run from the sync-error flag into the 32-bit SYNC_ERRORS counter, and the worst hold path
+from ``scan_in[0]`` into the first stage of the configuration reset synchronizer. The core clock reaches the eight
+partition clock pins at 341.6 to 341.7 ps and its registers in every region at 478.2 to 537.5 ps (59.3 ps of
+spread) at the slow corner; cfg_clk's registers sit 7.6 ps after the core registers' mean. A whole sign-off run of
+the top had not ended at the commit that records this.

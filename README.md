@@ -7,50 +7,66 @@ cells back to its framer in slot order after a fixed delay, filling lost cells w
 holds the shared reorder buffer (16 register-file macros in eight banks), the write crossbar, the read path, the
 AXI4-Lite slave and the core clock trunk with its nine regional gates.
 
-![placed top, density](runs/lupine_sar_placed.png)
+![routed top](runs/lupine_sar_routed.png)
 
 The specification, the interface, the design review and the integration notes are in `doc/`.
 
 ## Targets and measured results
 
-Figures that rest on the register file macro's typical-only timing model are estimates. Every figure names the
-run (see `runs/runs.rst`) and the commit it came from.
+Figures that rest on the register file macro's typical-only timing model (every top-level figure) are
+estimates. Every figure names the run (see `runs/runs.rst` and `runs/routing.rst`) and the commit it came from.
+Slack is at the slow corner (SS) in the functional mode unless stated, with 5% OCV.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 888.9 ps | partition placed WNS +38.5 ps, TNS 0 (slow corner, 5% OCV, scan, clock gates, ideal clocks) | place-2, b104882 |
-| core clock at the top | 888.9 ps | placed WNS +47.2 ps, TNS 0 (partition by its slow view; macro timing an estimate) | place-2, b104882 |
-| hold | 0 ps | partition +20.3 ps, top +15.1 ps at placement, before any repair | place-2, b104882 |
-| partition within 5% of the period at placement | WNS >= -44 ps | +38.5 ps | place-2, b104882 |
-| port throughput (lowest port, either direction) | >= 104.7 Gb/s | 104.79 Gb/s, no chunk lost, no AIS (RTL, sign-off bench check) | bench check, 52e0f14 |
-| testbench runs | 12 of 12 pass | 12 pass, 88 s per level including the build | bench check, same commit |
-| partition cells | about 22,000 | 42,109 synthesized at CHANNELS = 16 (1,417 inferred clock gates) | synthesis, b104882 |
-| top's own cells | about 20,000 | 32,362 synthesized | synthesis, b104882 |
-| partition utilization | 58% routed | 48.8% placed (die 164.16 x 142.56 um) | place-2, b104882 |
-| channels between partitions | 12 um or less | 10.4 um (floorplan) | place-2, b104882 |
-| die outline | about 1.6:1 | 699.84 x 380.16 um, 1.84:1 | place-2, b104882 |
-| core_clk insertion 460-560 ps, skew 100 ps / 80 ps | | not measured: no clock tree yet | |
-| line_clk insertion 590 ps, skew 80 ps | | not measured: no clock tree yet | |
-| static IR drop 0.5% partition, 2.0% top | | not measured: not routed | |
-| SLVT share | 35% of cells or less | not measured on a routed layout | |
-| layers M1-M6 / M1-M7, power M8-M9 | | set in the flow and held by the placed-design check | place-2, b104882 |
+| core clock, partition | 888.9 ps | setup +33.0 ps (SS), +136.4 (TT), +188.8 (FF), routed, sign-off timer | signoff-1, ba30398 |
+| hold, partition | 0 ps | functional +30.5 / +19.8 / +9.2 ps; shift -5.3 / -9.2 / -11.3 ps at 3 to 5 scan endpoints | signoff-1, ba30398 |
+| core clock, top | 888.9 ps | setup -15.7 ps at 15 endpoints (SYNC_ERRORS counter), +149.6 ps (TT), flow's report, estimate | route-1, f75e9e8 |
+| hold, top | 0 ps | -42.7 ps (SS), -32.6 ps (FF) at 6 to 64 endpoints, flow's report, estimate | route-1, f75e9e8 |
+| port throughput (lowest port, either direction) | >= 104.7 Gb/s | 104.79 Gb/s, no chunk lost, no AIS (RTL) | bench check, 3e007c6 |
+| testbench runs | 12 of 12 | 12 pass, 23.3 s of simulation together | bench check, 3e007c6 |
+| mutants | 26 of 30, 14 of 20 control | top 28 of 30, 18 of 20; partition 29 of 30, 19 of 20 | mutants-2, 3e007c6 |
+| coverage | 90% lines and branches | partition 99.8% lines, 99.4% branches | signoff-1, ba30398 |
+| partition cells | about 22,000 | 42,003 synthesized at CHANNELS = 16, 51,952 placed and routed | signoff-1, ba30398 |
+| top's own cells | about 20,000 | 33,326 synthesized | synthesis, f75e9e8 |
+| partition utilization | 58% routed | 52.7% (die 164.16 x 142.56 um) | signoff-1, ba30398 |
+| channels between partitions | 12 um or less | 8.64 to 10.37 um (measured on the placed top) | measure, 51ff0b1 |
+| die outline | about 1.6:1 | 699.84 x 380.16 um, 1.84:1 | route-1, f75e9e8 |
+| core_clk insertion to every flop and macro | 460 to 560 ps | 478.2 to 537.5 ps (SS), trunk at the eight partition pins 341.6 to 341.7 ps | route-1, f75e9e8 |
+| core_clk skew | 100 ps block, 80 ps partition | 59.3 ps block (SS); 18.0 ps inside the partition | route-1, f75e9e8; signoff-1, ba30398 |
+| cfg_clk against core_clk's mean insertion | 30 ps | +7.6 ps (SS) | route-1, f75e9e8 |
+| partition tree | about 210 ps, skew 60 ps | 176.3 to 194.3 ps, skew 18.0 ps (SS) | signoff-1, ba30398 |
+| line_clk insertion and skew | < 590 ps, 80 ps | 206.8 to 218.3 ps, skew 11.6 ps inside the partition (SS) | signoff-1, ba30398 |
+| static IR drop | 0.5% partition, 2.0% top | partition 0.399% VDD, 0.373% VSS; top not measured on its routed layout | measure, ba30398 |
+| SLVT share | 35% of cells or less | partition 5.2% (2,712 of 51,952) | measure, ba30398 |
+| layers | M1-M6 partition, M1-M7 top, power M8-M9 | set in the flow; partition routed on M2-M6 | route-1 |
+| DRC | 0 | partition 0 (sign-off deck); top not run yet | signoff-1, ba30398 |
 
 ## State
 
-Not signed off. Both levels are synthesized at full size and placed; the clock tree, routing, GDS and a whole
-sign-off run have not been done. The placed partition meets the core clock at the slow corner with scan flops and
-clock gates in.
+Not signed off. Both levels are synthesized, placed, clock-tree built, routed and streamed to GDS. The partition
+has had a whole sign-off run; the top has not finished one.
 
-Closed: the specification, interface and design review; the RTL of both levels; the testbench with its
-reference model and twelve runs, all of which pass; synthesis with CHANNELS set to 16; placement of both levels;
-the early sign-off run of both levels; equivalence of the placed partition with its RTL.
+Closed: the specification, interface and design review, with the protocol models' findings M-1 to M-5 fixed in
+the RTL and tested (the link restart rules in the partition, a write queue per port and bank at the top, so that
+the wait at a bank is at most 6 cycles and G3 = 3, G = 4, D from 4 to 31); the bench with twelve runs; mutants above
+both bars at both levels; coverage; routing and GDS of both levels; the partition's views from its routed layout;
+the project's own measurements (scan shift through every chain, clock report, flat timing, utilization,
+channels, SLVT share, IR drop) and the four-state control-output run.
 
-Open, each listed in `signoff/pending` with its reason: every layout, timing and deck check (no routed layout
-yet), coverage (judged from the RTL freeze on), the protocol models' findings (design review rows M-1 to M-5: link reset rules that lose credits, and write queues per port and bank), and mutants, which join the landing check next. The
-bankstress run accepts, as the specification states, stale words up to the count of beats dropped at a full write
-queue (design review SZ-6), which is the outcome the open rows SZ-6 and M-5 are to remove. Known
-weaknesses of the design are listed in the design review, among them a beat dropped at a full write queue, which
-the partition cannot see, so the cell plays one stale word.
+Open, each listed in `signoff/pending` with its figure or reason:
+
+- the partition's gate-level simulation. The first whole run stopped at time 0 on every run, because the bench
+  judged outputs before the first reset had acted from a random start; the bench now waits for it. The final
+  netlist's build did not end within its time-out.
+- the partition's power and IR checks, whose workload run on the final netlist did not end in time (the project's
+  own IR measurement gives 0.399%).
+- shift-mode hold at a few scan endpoints of the partition, and setup and hold misses at the top (-15.7 ps and
+  -42.7 ps at the slow corner) that an ECO round on the routed top has to close.
+- the top's whole sign-off run, which had not ended at this commit.
+- the RTL is not frozen yet: the connection table's reset value was fixed after the layouts above (commit
+  ac827ff), and a random start of the simulator still shows FRAMER_ERRORS counting at start-up, which is being
+  traced.
 
 The partition is 1.9 times the planned 22,000 cells even at the smallest channel count. Its storage (the ingress
 answer buffer of 16 chunks, the egress FIFO of 8 chunks and the tables) is sized in the specification and was not
@@ -67,10 +83,14 @@ names those four tools or carries their commands.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the landing check (the test command): bench of each level, placement of the partition with its equivalence proof and placed-design check, and the early sign-off run of both levels |
+| `bash .ci/run` | the landing check (the test command): bench with mutants and coverage of each level, the four-state control-output run, placement of the partition with its equivalence proof, placed-design check and scan shift, and the early sign-off run of both levels |
 | `make synth` | synthesis of both levels |
 | `make place-port`, `make place-sar` | floorplan, power grid, scan and placement of each level |
+| `make route-port`, `make route-sar` | clock trees, routing, repair and GDS of each level; the partition's views from its routed layout |
+| `make measure MEASURE_STAGE=final` | the project's own measurements: scan shift, clock report, flat timing, utilization, channels, SLVT share, IR drop |
+| `make control-outputs` | the four-state run of the top: no control output unknown after reset |
 | `make model` | the two protocol models (outside CI) |
-| `make signoff` | both levels to their layouts and a whole sign-off run of each |
+| `make signoff` | both levels to GDS, a whole sign-off run of each, and the measurements on the final layouts |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, parasitics and constraints of each level in `build/handoff` |
 
 `build/` holds every result and may be a link to a folder elsewhere. Run records are in `runs/`.
