@@ -58,6 +58,7 @@ package lupine_bench_pkg;
     string test;
     int unsigned random_state;
     int errors;
+    bit outputs_judged;
     int error_limit;
     bit finished;
 
@@ -341,7 +342,10 @@ package lupine_bench_pkg;
       return low + int'(random() % (high - low + 1));
     endfunction
 
+    // outputs are judged from the first reset on, once it has been held long enough to act
     function void fail(string message);
+      if (!outputs_judged)
+        return;
       errors++;
       $display("[%0t] BENCH ERROR %s", $time, message);
       if (errors == 1 || errors >= error_limit)

@@ -198,6 +198,9 @@ module lupine_framer #(
       env.fail($sformatf("framer %0d: request for channel %0d while lrx_flush is high", PORT, channel));
     if (reset_hold > RESET_GRACE)
       env.fail($sformatf("framer %0d: request for channel %0d while the line reset is held", PORT, channel));
+    // a flush discards every request until lrx_flush falls, also those of random pins before reset
+    if (flush_state != FLUSH_IDLE)
+      return;
     env.framer_requests[PORT]++;
     ready = cycle - 1 + env.random_range(env.framer_latency_min[PORT], env.framer_latency_max[PORT]);
     if (ready < last_ready)

@@ -15,9 +15,9 @@ module lupine_tb;
   logic cfg_clk;
   logic scan_clk;
   wire line_clk [8];
-  bit scan_clock_on;
-  bit core_clocks_held;
-  bit line_clocks_held;
+  bit scan_clock_on = 0;
+  bit core_clocks_held = 0;
+  bit line_clocks_held = 0;
   string test_name;
   longint cycle_limit;
 
@@ -550,6 +550,7 @@ module lupine_tb;
     end
     u_axi.abandon();
     cycles(40);
+    env.outputs_judged = 1;
     @(posedge cfg_clk);
     drive_point();
     cfg_rst_n = 1;
