@@ -57,7 +57,9 @@ specification unless another document is named. Runs are tests of the top testbe
      - All nine gates forced open during the core reset and 16 cycles after it, a closed gate always with its
        reset held, removal as a sequence (reset, drain, no access outstanding, close), outputs masked by the
        port-active bit (Regional gates and provisioning).
-     - four-state reset simulation with no port provisioned; ``provision`` (removal in mid-cell at full load);
+     - four-state reset simulation of the top from unknown states (``make control-outputs``: none of the 77
+       one-bit outputs unknown for 2,000 cycles after reset, with no port and with all eight provisioned);
+       ``provision`` (removal in mid-cell at full load);
        ``scanprov`` (provisioning right after scan shift)
    * - DR-5
      - high
