@@ -716,6 +716,11 @@ with the 110 um band, a 10 um channel on each side of the band and 10 um at the 
 1.6:1 outline, 4w + 50 = 1.6 (2h + 150) and wh = 7,655 um2 give a partition of about 105.5 x 72.5 um and a die of
 about 472 x 295 um (estimate).
 
+The estimate rests on a partition of 22,000 cells. The partition synthesizes to 42,003 cells at the smallest
+channel count, because its storage is sized in this specification, and routes at 52.7% utilization in 164.16 x
+142.56 um. The die is therefore 699.84 x 380.16 um (1.84:1), with the channels and band as above (runs of the
+routed layouts).
+
 The south row is the north partition mirrored about the x axis, so one abstract serves all eight.
 
 .. list-table:: Partition pin edges
