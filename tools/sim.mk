@@ -28,3 +28,22 @@ control-outputs-fault:
 	! cmp -s rtl/top/sar_axi_slave.sv $(SIM_DIR)/fault/sar_axi_slave.sv
 	$(call sim_run,$(SIM_DIR)/fault,$(filter-out rtl/top/sar_axi_slave.sv,$(sim_rtl_files)) \
 		$(SIM_DIR)/fault/sar_axi_slave.sv); test $$status -ne 0
+
+# the bench's runs in the simulator too, from one build, as sign-off runs them in Verilator
+BENCH_SIM_DIR ?= $(BUILD)/measure/bench
+BENCH_SIM_PERIOD ?= 0.8889
+
+.PHONY: bench-sim
+bench-sim:
+	mkdir -p $(BENCH_SIM_DIR)
+	{ printf '%s\n' $(sim_rtl_files) model/fakeregfile_128x64.sv model/cells/ICGx1_ASAP7_75t_R.sv; \
+	  printf -- '-v %s\n' $(sim_cell_files); jq -r '.bench.files[]' designs/lupine_sar.json; } > $(BENCH_SIM_DIR)/files.f
+	status=0; \
+	for plusargs in $$(jq -r '.bench.plusargs[]' designs/lupine_sar.json | tr ' ' ','); do \
+	  name=$$(echo $$plusargs | tr -d '+' | tr ',=' '._'); \
+	  $(POPPY) sim -f $(BENCH_SIM_DIR)/files.f -nospecify --timescale 1ns/1ps --top lupine_tb --seed 1 \
+	    --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(BENCH_SIM_DIR)/cache \
+	    $$(echo $$plusargs | tr ',' ' ') +period_ns=$(BENCH_SIM_PERIOD) > $(BENCH_SIM_DIR)/$$name.log 2>&1; \
+	  if [ $$? -eq 0 ] && tail -1 $(BENCH_SIM_DIR)/$$name.log | grep -q '^BENCH PASS'; then echo "$$name pass"; \
+	  else echo "$$name FAIL"; status=1; fi; \
+	done; exit $$status
