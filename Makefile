@@ -96,4 +96,4 @@ scan-shift-placed: $(PLACED_PORT).v
 
 # the landing check, one step after another, which .ci/run runs in lanes side by side
 ci: bench-port bench-sar coverage-port coverage-sar place-port synth-sar equiv-port check-placed-port early-port \
-	early-sar control-outputs control-outputs-fault scan-shift-placed
+	early-sar control-outputs control-outputs-fault bench-sim scan-shift-placed
