@@ -24,7 +24,7 @@ Slack is at the slow corner (SS) in the functional mode unless stated, with 5% O
 | core clock, top | 888.9 ps | setup -15.7 ps at 15 endpoints (SYNC_ERRORS counter), +149.6 ps (TT), flow's report, estimate | route-1, f75e9e8 |
 | hold, top | 0 ps | -42.7 ps (SS), -32.6 ps (FF) at 6 to 64 endpoints, flow's report, estimate | route-1, f75e9e8 |
 | port throughput (lowest port, either direction) | >= 104.7 Gb/s | 104.79 Gb/s, no chunk lost, no AIS (RTL) | bench check, 3e007c6 |
-| testbench runs | 12 of 12 | 12 pass, 23.3 s of simulation together | bench check, 3e007c6 |
+| testbench runs | 12 of 12 | 12 pass, 23.3 s of simulation together in Verilator; 12 pass in the four-state simulator (make bench-sim, 83 s with its build) | bench check, 3e007c6; bench-sim, 6bdf876 |
 | mutants | 26 of 30, 14 of 20 control | top 28 of 30, 18 of 20; partition 29 of 30, 19 of 20 | mutants-2, 3e007c6 |
 | coverage | 90% lines and branches | partition 99.8% lines, 99.4% branches | signoff-1, ba30398 |
 | partition cells | about 22,000 | 42,003 synthesized at CHANNELS = 16, 51,952 placed and routed | signoff-1, ba30398 |
@@ -83,12 +83,13 @@ names those four tools or carries their commands.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the landing check (the test command): bench with mutants and coverage of each level, the four-state control-output run, placement of the partition with its equivalence proof, placed-design check and scan shift, and the early sign-off run of both levels |
+| `bash .ci/run` | the landing check (the test command): bench with mutants and coverage of each level, the four-state control-output run and the bench in the four-state simulator, placement of the partition with its equivalence proof, placed-design check and scan shift, and the early sign-off run of both levels |
 | `make synth` | synthesis of both levels |
 | `make place-port`, `make place-sar` | floorplan, power grid, scan and placement of each level |
 | `make route-port`, `make route-sar` | clock trees, routing, repair and GDS of each level; the partition's views from its routed layout |
 | `make measure MEASURE_STAGE=final` | the project's own measurements: scan shift, clock report, flat timing, utilization, channels, SLVT share, IR drop |
 | `make control-outputs` | the four-state run of the top: no control output unknown after reset |
+| `make bench-sim` | the bench's twelve runs in the four-state simulator |
 | `make model` | the two protocol models (outside CI) |
 | `make signoff` | both levels to GDS, a whole sign-off run of each, and the measurements on the final layouts |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, parasitics and constraints of each level in `build/handoff` |
