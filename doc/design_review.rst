@@ -172,7 +172,7 @@ specification unless another document is named. Runs are tests of the top testbe
      - At the centre of the band 2,303 wires cross. With 70% of M4 and M6 usable and M4 blocked over a 33.6 um
        macro, an 85 um band offers about 1,680 tracks.
      - Band height 110 um, partition about 105.5 x 72.5 um, die about 472 x 295 um, all on the area estimate.
-       The routed partition is 164.16 x 142.56 um and the die 699.84 x 380.16 um (Outline)
+       The routed partition is 164.16 x 142.56 um and the die 699.84 x 406.08 um with a 112.32 um band (Outline)
        (Band cut, Outline).
      - top global route with no overflow at the band
    * - SZ-5

@@ -718,8 +718,8 @@ about 472 x 295 um (estimate).
 
 The estimate rests on a partition of 22,000 cells. The partition synthesizes to 42,003 cells at the smallest
 channel count, because its storage is sized in this specification, and routes at 52.7% utilization in 164.16 x
-142.56 um. The die is therefore 699.84 x 380.16 um (1.84:1), with the channels and band as above (runs of the
-routed layouts).
+142.56 um. With the band at 112.32 um the die is therefore 699.84 x 406.08 um (1.72:1) (runs of the routed
+layouts).
 
 The south row is the north partition mirrored about the x axis, so one abstract serves all eight.
 

@@ -95,7 +95,9 @@ Top, route-1
 
 RTL of commit f75e9e8 (write queues per port and bank) with the partition's route-1 views, flow of commit 1f153aa.
 The top's own trunk runs from the root mux at the west edge along the band to the centre, then by a two-level H to
-the four column taps, with the nine regional gates. Signals are routed on M1 to M7 and the grid reaches M9.
+the four column taps, with the nine regional gates. The band was raised from 86.4 to 112.32 um, as the specification's band cut asks, because at 86.4 um global
+routing overflowed on M2, M4 and M6 beside the central banks; the die is 699.84 x 406.08 um. Signals are routed on
+M1 to M7 and the grid reaches M9.
 Global routing left 3,635 congested gcells, most along the band, and detailed routing ended with an empty
 violation report. Final stage, from the flow's own report:
 

@@ -116,7 +116,7 @@ figures use propagated clocks and extracted parasitics.
      - -42.7
      - 3,635 gcells at global route
      - router report empty; sign-off DRC not run yet
-     - die 699.84 x 380.16 um
+     - die 699.84 x 406.08 um
      - routing
    * - mutants-2
      - both

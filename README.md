@@ -31,7 +31,7 @@ Slack is at the slow corner (SS) in the functional mode unless stated, with 5% O
 | top's own cells | about 20,000 | 33,326 synthesized | synthesis, f75e9e8 |
 | partition utilization | 58% routed | 52.7% (die 164.16 x 142.56 um) | signoff-1, ba30398 |
 | channels between partitions | 12 um or less | 8.64 to 10.37 um (measured on the placed top) | measure, 51ff0b1 |
-| die outline | about 1.6:1 | 699.84 x 380.16 um, 1.84:1 | route-1, f75e9e8 |
+| die outline | about 1.6:1 | 699.84 x 406.08 um, 1.72:1 (band raised to 112.32 um, as the band cut asks) | route-1, f75e9e8 |
 | core_clk insertion to every flop and macro | 460 to 560 ps | 478.2 to 537.5 ps (SS), trunk at the eight partition pins 341.6 to 341.7 ps | route-1, f75e9e8 |
 | core_clk skew | 100 ps block, 80 ps partition | 59.3 ps block (SS); 18.0 ps inside the partition | route-1, f75e9e8; signoff-1, ba30398 |
 | cfg_clk against core_clk's mean insertion | 30 ps | +7.6 ps (SS) | route-1, f75e9e8 |
