@@ -21,7 +21,7 @@ Slack is at the slow corner (SS) in the functional mode unless stated, with 5% O
 |---|---|---|---|
 | core clock, partition | 888.9 ps | setup +33.0 ps (SS), +136.4 (TT), +188.8 (FF), routed, sign-off timer | signoff-1, ba30398 |
 | hold, partition | 0 ps | functional +30.5 / +19.8 / +9.2 ps; shift -5.3 / -9.2 / -11.3 ps at 3 to 5 scan endpoints | signoff-1, ba30398 |
-| core clock, top | 888.9 ps | setup -15.7 ps at 15 endpoints (SYNC_ERRORS counter), +149.6 ps (TT), flow's report, estimate | route-1, f75e9e8 |
+| core clock, top | 888.9 ps | setup -15.7 ps at 15 endpoints by the flow's extraction; -63.6 ps at 1,236 fab_rx to frx endpoints by sign-off's slack check alone (estimate) | route-1, f75e9e8 |
 | hold, top | 0 ps | -42.7 ps (SS), -32.6 ps (FF) at 6 to 64 endpoints, flow's report, estimate | route-1, f75e9e8 |
 | port throughput (lowest port, either direction) | >= 104.7 Gb/s | 104.79 Gb/s, no chunk lost, no AIS (RTL) | bench check, 3e007c6 |
 | testbench runs | 12 of 12 | 12 pass, 23.3 s of simulation together in Verilator; 12 pass in the four-state simulator (make bench-sim, 83 s with its build) | bench check, 3e007c6; bench-sim, 6bdf876 |
