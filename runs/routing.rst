@@ -126,3 +126,18 @@ from ``scan_in[0]`` into the first stage of the configuration reset synchronizer
 partition clock pins at 341.6 to 341.7 ps and its registers in every region at 478.2 to 537.5 ps (59.3 ps of
 spread) at the slow corner; cfg_clk's registers sit 7.6 ps after the core registers' mean. A whole sign-off run of
 the top had not ended at the commit that records this.
+
+Partition, signoff-2 and route-2
+--------------------------------
+
+A second whole run (signoff-2) on a layout of the same RTL, with every stage from the tree on timing both modes
+at all three corners, and the early input delays of the router's timer aligned with sign-off's, passed every
+layout, timing and logic check: setup +21.6 ps, hold +9.9 ps, power 13.39 mW, static IR drop 0.466% (limit 0.5%).
+It failed gatesim (every run at time 0, the bench fault fixed in commit 6bdf876), crossings (an entry that matched
+nothing, since removed) and record.
+
+route-2 rebuilt the partition from synthesis on the RTL of commit ac827ff (connection table reset fixed), in 19.5
+minutes at six threads. Sign-off's checks run one by one on it passed all 16 that were run: setup +35.1 ps (SS),
+hold +10.1 ps in both modes, clock latency 214 ps with 55 ps of skew, DRC 0. Die 164.16 x 138.24 um, 54.7%
+utilization, 53,396 placed cells, global route two tracks over on two gcell edges. Power and IR were not rerun
+on route-2.

@@ -129,3 +129,26 @@ figures use propagated clocks and extracted parasitics.
      - -
      - -
      - routing
+   * - signoff-2
+     - lupine_port
+     - second whole sign-off run, both modes timed from the tree on
+     - ba30398 (RTL)
+     - +21.6
+     - 0
+     - +9.9
+     - 2 tracks
+     - 0
+     - IR 0.466%, 13.39 mW
+     - routing
+
+   * - route-2
+     - lupine_port
+     - rebuilt from synthesis, sign-off checks one by one
+     - ac827ff (RTL)
+     - +35.1
+     - 0
+     - +10.1
+     - 2 tracks
+     - 0
+     - 54.7%, die 164.16 x 138.24 um
+     - routing

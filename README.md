@@ -19,8 +19,8 @@ Slack is at the slow corner (SS) in the functional mode unless stated, with 5% O
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, partition | 888.9 ps | setup +33.0 ps (SS), +136.4 (TT), +188.8 (FF), routed, sign-off timer | signoff-1, ba30398 |
-| hold, partition | 0 ps | functional +30.5 / +19.8 / +9.2 ps; shift -5.3 / -9.2 / -11.3 ps at 3 to 5 scan endpoints | signoff-1, ba30398 |
+| core clock, partition | 888.9 ps | setup +35.1 ps (SS), routed, sign-off's checks one by one; +21.6 ps in the whole run signoff-2 | route-2, ac827ff; signoff-2, ba30398 |
+| hold, partition | 0 ps | +10.1 ps in both modes | route-2, ac827ff |
 | core clock, top | 888.9 ps | setup -15.7 ps at 15 endpoints by the flow's extraction; -63.6 ps at 1,236 fab_rx to frx endpoints by sign-off's slack check alone (estimate) | route-1, f75e9e8 |
 | hold, top | 0 ps | -42.7 ps (SS), -32.6 ps (FF) at 6 to 64 endpoints, flow's report, estimate | route-1, f75e9e8 |
 | port throughput (lowest port, either direction) | >= 104.7 Gb/s | 104.79 Gb/s, no chunk lost, no AIS (RTL) | bench check, 3e007c6 |
@@ -29,7 +29,7 @@ Slack is at the slow corner (SS) in the functional mode unless stated, with 5% O
 | coverage | 90% lines and branches | partition 99.8% lines, 99.4% branches | signoff-1, ba30398 |
 | partition cells | about 22,000 | 42,003 synthesized at CHANNELS = 16, 51,952 placed and routed | signoff-1, ba30398 |
 | top's own cells | about 20,000 | 33,326 synthesized | synthesis, f75e9e8 |
-| partition utilization | 58% routed | 52.7% (die 164.16 x 142.56 um) | signoff-1, ba30398 |
+| partition utilization | 58% routed | 54.7% (die 164.16 x 138.24 um) | route-2, ac827ff |
 | channels between partitions | 12 um or less | 8.64 to 10.37 um (measured on the placed top) | measure, 51ff0b1 |
 | die outline | about 1.6:1 | 699.84 x 406.08 um, 1.72:1 (band raised to 112.32 um, as the band cut asks) | route-1, f75e9e8 |
 | core_clk insertion to every flop and macro | 460 to 560 ps | 478.2 to 537.5 ps (SS), trunk at the eight partition pins 341.6 to 341.7 ps | route-1, f75e9e8 |
@@ -37,10 +37,10 @@ Slack is at the slow corner (SS) in the functional mode unless stated, with 5% O
 | cfg_clk against core_clk's mean insertion | 30 ps | +7.6 ps (SS) | route-1, f75e9e8 |
 | partition tree | about 210 ps, skew 60 ps | 176.3 to 194.3 ps, skew 18.0 ps (SS) | signoff-1, ba30398 |
 | line_clk insertion and skew | < 590 ps, 80 ps | 206.8 to 218.3 ps, skew 11.6 ps inside the partition (SS) | signoff-1, ba30398 |
-| static IR drop | 0.5% partition, 2.0% top | partition 0.399% VDD, 0.373% VSS; top not measured on its routed layout | measure, ba30398 |
+| static IR drop | 0.5% partition, 2.0% top | partition 0.466% (sign-off), 0.399% VDD (own measure); top not measured on its routed layout | signoff-2, ba30398; measure, ba30398 |
 | SLVT share | 35% of cells or less | partition 5.2% (2,712 of 51,952) | measure, ba30398 |
 | layers | M1-M6 partition, M1-M7 top, power M8-M9 | set in the flow; partition routed on M2-M6 | route-1 |
-| DRC | 0 | partition 0 (sign-off deck); top not run yet | signoff-1, ba30398 |
+| DRC | 0 | partition 0 (sign-off deck); top not run yet | route-2, ac827ff |
 
 ## State
 
@@ -59,10 +59,9 @@ Open, each listed in `signoff/pending` with its figure or reason:
 - the partition's gate-level simulation. The first whole run stopped at time 0 on every run, because the bench
   judged outputs before the first reset had acted from a random start; the bench now waits for it. The final
   netlist's build did not end within its time-out.
-- the partition's power and IR checks, whose workload run on the final netlist did not end in time (the project's
-  own IR measurement gives 0.399%).
-- shift-mode hold at a few scan endpoints of the partition, and setup and hold misses at the top (-15.7 ps and
-  -42.7 ps at the slow corner) that an ECO round on the routed top has to close.
+- setup and hold misses at the top (sign-off -63.6 ps setup at the fabric inputs, -10.0 ps hold) that a budget
+  change at the partition's fabric pins and an ECO round have to close. The partition's second whole run passed
+  slack, power (13.39 mW) and IR (0.466%).
 - the top's whole sign-off run, which had not ended at this commit.
 - the RTL is not frozen yet: the connection table's reset value was fixed after the layouts above (commit
   ac827ff), and a random start of the simulator still shows FRAMER_ERRORS counting at start-up, which is being
