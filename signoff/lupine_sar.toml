@@ -278,10 +278,15 @@ sources.VSS = [
 ]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_port*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; each partition's scan inputs are rewired then, from the top's segment and the partition before it through a lockup latch, and with scan_en at 0 the partition reads none of them, as its own equivalence run with scan_en held at 0 shows"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold a shifted bit for half a cycle where a chain passes to another clock tree or partition"
 
 [[allow]]
 what = "unread_input"
@@ -290,10 +295,17 @@ reason = "the slave serves every access alike, whatever its protection attribute
 
 [[crossing]]
 scheme = "other"
-from = ["u_*"]
+from = ["u_*", "scan_lockup_*"]
 to = ["scan_out", "u_port*.scan_in"]
 modes = ["func"]
 reason = "the chains run from the top's own segment through every partition to the pins, and nothing reads them while scan_en is 0"
+
+[[crossing]]
+scheme = "other"
+from = ["u_port*.scan_out"]
+to = ["scan_lockup_*"]
+modes = ["func"]
+reason = "a partition's chains 5 to 7 end on its line clock registers, and the lockup behind each chain output is clocked on the core clock; nothing reads a chain while scan_en is 0"
 
 [[crossing]]
 scheme = "reset"

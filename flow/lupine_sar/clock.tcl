@@ -98,13 +98,14 @@ proc new_cell {master_name name x y} {
   return $inst
 }
 
+# the net that a new cell drives; a netlist with a net and a cell of one name can't be read again
 proc new_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_out]
   $net setSigType CLOCK
   return $net
 }
 
-# a buffer at x y that drives a new net of the same name
+# a buffer at x y and the new net that it drives
 proc trunk_buffer {name x y input_net} {
   set inst [new_cell $::trunk_buffer $name $x $y]
   [$inst findITerm A] connect $input_net

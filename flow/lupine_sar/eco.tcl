@@ -34,6 +34,9 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 5} {
   repair_timing -setup -setup_margin 5 -skip_cell_moves
 }
 repair_timing -hold -hold_margin 10 -skip_cell_moves
+
+# the setup repair sizes cells down for area, which left 24 pins over the slew limit of 320 ps
+repair_design
 lock_unchanged $state LOCKED
 detailed_placement
 lock_unchanged $state PLACED
