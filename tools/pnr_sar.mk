@@ -31,6 +31,18 @@ $(sar_dir)/final.odb: flow/lupine_sar/final.tcl $(sar_dir)/8_eco.odb
 	$(run_pnr)
 $(sar_dir)/final.def $(sar_dir)/final.v $(sar_dir)/final.spef: $(sar_dir)/final.odb ;
 
+# the integrator's views of the top, a corner a session, from the routed database and its extracted parasitics
+SAR_VIEWS_ALL := $(sar_dir)/lupine_sar.lef $(foreach corner,slow typical fast,$(sar_dir)/lupine_sar_$(corner).lib)
+$(sar_dir)/lupine_sar_slow.lib $(sar_dir)/lupine_sar.lef &: flow/lupine_sar/views.tcl $(sar_dir)/final.odb $(SAR_SDC)
+	$(run_pnr)
+$(sar_dir)/lupine_sar_%.lib: flow/lupine_sar/views.tcl $(sar_dir)/final.odb $(SAR_SDC)
+	$(run_pnr)
+$(sar_dir)/lupine_sar_slow.lib $(sar_dir)/lupine_sar.lef: private VIEW_CORNER = slow
+$(sar_dir)/lupine_sar_typical.lib: private VIEW_CORNER = typical
+$(sar_dir)/lupine_sar_fast.lib: private VIEW_CORNER = fast
+$(SAR_VIEWS_ALL): private STAGE_ENV = VIEW_CORNER=$(VIEW_CORNER)
+$(SAR_VIEWS_ALL): private LOG_SUFFIX = _$(VIEW_CORNER)
+
 # The GDS is streamed from the DEF as the partition's is, with the partition's own GDS merged in; the register file
 # macros have no layout and stay empty cells.
 SAR_KLAYOUT_LEFS := $(PORT_KLAYOUT_LEFS) $(MACRO_LEF) $(port_dir)/lupine_port.lef
