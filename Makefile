@@ -52,14 +52,14 @@ measure-final: route-port route-sar
 HANDOFF = $(BUILD)/handoff
 
 .PHONY: handoff
-handoff: route-port route-sar
+handoff: route-port route-sar $(PORT_VIEWS_ALL) $(SAR_VIEWS_ALL)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/lupine_port $(HANDOFF)/lupine_sar
 	cp $(PNR_ROOT)/lupine_port/final.gds $(PNR_ROOT)/lupine_port/final.v $(PNR_ROOT)/lupine_port/final.spef \
 	   $(PNR_ROOT)/lupine_port/lupine_port.lef $(PNR_ROOT)/lupine_port/lupine_port_*.lib \
 	   constraints/lupine_port/func.sdc constraints/lupine_port/shift.sdc $(HANDOFF)/lupine_port/
 	cp $(PNR_ROOT)/lupine_sar/final.gds $(PNR_ROOT)/lupine_sar/final.v $(PNR_ROOT)/lupine_sar/final.spef \
-	   constraints/lupine_sar/func.sdc constraints/lupine_sar/shift.sdc $(HANDOFF)/lupine_sar/
+	   $(SAR_VIEWS_ALL) constraints/lupine_sar/func.sdc constraints/lupine_sar/shift.sdc $(HANDOFF)/lupine_sar/
 
 # constraints and taps before routing, the partition on its placed layout and the top on its synthesized netlist
 # with the placed partition's views

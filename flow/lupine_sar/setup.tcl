@@ -7,8 +7,10 @@ source [file join [file dirname [info script]] grid.tcl]
 
 set_thread_count $::env(NUM_CORES)
 
-# from the clock tree on, the slow and the fast corner together
-if {[info exists ::stage_corners]} {
+# from the clock tree on, the slow and the fast corner together; the block's views one corner a session
+if {[info exists ::env(VIEW_CORNER)]} {
+  read_kit {RVT LVT SLVT} $::env(VIEW_CORNER)
+} elseif {[info exists ::stage_corners]} {
   read_kit_corners {RVT LVT SLVT} $::stage_corners
 } else {
   read_kit {RVT LVT SLVT}
@@ -44,6 +46,10 @@ if {[info exists ::stage_corners]} {
   rename scene_libraries kit_scene_libraries
   proc scene_libraries {corner} {
     return [concat [kit_scene_libraries $corner] [dict get $::block_library_names $corner]]
+  }
+} elseif {[info exists ::env(VIEW_CORNER)]} {
+  foreach liberty [block_libraries $::env(VIEW_CORNER)] {
+    read_liberty $liberty
   }
 } else {
   foreach liberty $::env(ADDITIONAL_LIBS) {
