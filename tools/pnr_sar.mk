@@ -27,8 +27,21 @@ $(sar_dir)/7_route.odb: flow/lupine_sar/route.tcl $(sar_dir)/6_cts.odb
 	$(run_pnr)
 $(sar_dir)/8_eco.odb: flow/lupine_sar/eco.tcl $(sar_dir)/7_route.odb
 	$(run_pnr)
-$(sar_dir)/final.odb: flow/lupine_sar/final.tcl $(sar_dir)/8_eco.odb
+
+# An ECO repairs the layout that sign-off judged with sign-off's own parasitics of it, from a whole run or one with
+# --only: make SAR_ECO=1 route-sar. ECO_SOURCE names the stage that sign-off judged, 8_eco or 9_eco.
+SAR_ECO_PARASITICS ?= build/signoff/lupine_sar/parasitics
+SAR_ECO_SOURCE ?= 8_eco
+$(sar_dir)/9_eco.odb: flow/lupine_sar/signoff_eco.tcl $(sar_dir)/$(SAR_ECO_SOURCE).odb
+	test -f $(SAR_ECO_PARASITICS)/SS.spef -a -f $(SAR_ECO_PARASITICS)/TT.spef -a -f $(SAR_ECO_PARASITICS)/FF.spef
 	$(run_pnr)
+$(sar_dir)/9_eco.odb: private STAGE_ENV = ECO_PARASITICS=$(abspath $(SAR_ECO_PARASITICS)) ECO_SOURCE=$(SAR_ECO_SOURCE)
+
+# the ECO's layout, or the first one's, becomes final
+SAR_FINAL_SOURCE = $(if $(filter 1,$(SAR_ECO)),9_eco,8_eco)
+$(sar_dir)/final.odb: flow/lupine_sar/final.tcl $(sar_dir)/$(SAR_FINAL_SOURCE).odb
+	$(run_pnr)
+$(sar_dir)/final.odb: private STAGE_ENV = FINAL_SOURCE=$(SAR_FINAL_SOURCE)
 $(sar_dir)/final.def $(sar_dir)/final.v $(sar_dir)/final.spef: $(sar_dir)/final.odb ;
 
 # the integrator's views of the top, a corner a session, from the routed database and its extracted parasitics
