@@ -2,7 +2,8 @@ set stage_corners {slow typical fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 8_eco
+# the ECO's layout where sign-off's parasitics called for one
+load_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "8_eco"}]
 check_placement -verbose
 check_supplies
 check_macros

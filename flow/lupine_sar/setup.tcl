@@ -69,7 +69,7 @@ proc refresh_port_budgets {} {
 }
 
 # the nets whose pins an edit changed or moved lose their wires, and the router routes them again
-proc route_touched_nets {state} {
+proc route_touched_nets {state {name 8_eco}} {
   set touched [touched_nets $state]
   foreach net $touched {
     if {[$net getWire] != "NULL"} {
@@ -78,5 +78,5 @@ proc route_touched_nets {state} {
   }
   puts "eco: [llength $touched] nets to route again"
   global_route -end_incremental
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(REPORTS_DIR)/8_eco.drc -verbose 1
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(REPORTS_DIR)/$name.drc -verbose 1
 }
