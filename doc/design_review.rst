@@ -172,9 +172,12 @@ specification unless another document is named. Runs are tests of the top testbe
      - At the centre of the band 2,303 wires cross. With 70% of M4 and M6 usable and M4 blocked over a 33.6 um
        macro, an 85 um band offers about 1,680 tracks.
      - Band height 110 um, partition about 105.5 x 72.5 um, die about 472 x 295 um, all on the area estimate.
-       The routed partition is 164.16 x 142.56 um and the die 699.84 x 406.08 um with a 112.32 um band (Outline)
+       The routed partition is 164.16 x 138.24 um and the die 699.84 x 397.44 um with a 112.32 um band (Outline)
        (Band cut, Outline).
-     - top global route with no overflow at the band
+     - top global route with no overflow at the band. In the top's route-2 the global route left 6,527 tracks
+       over the adjusted capacity on 6,117 gcell edges (at most 3 on one edge, every one under the raw
+       capacity), the tightest at 112% inside the band near its centre, and detailed routing ended with no
+       violation: the band routes, with little room to spare
    * - SZ-5
      - low
      - The plan placed bank k under column k/2. With the mapping of R2-1 the north half's banks would all stand

@@ -716,10 +716,10 @@ with the 110 um band, a 10 um channel on each side of the band and 10 um at the 
 1.6:1 outline, 4w + 50 = 1.6 (2h + 150) and wh = 7,655 um2 give a partition of about 105.5 x 72.5 um and a die of
 about 472 x 295 um (estimate).
 
-The estimate rests on a partition of 22,000 cells. The partition synthesizes to 42,003 cells at the smallest
-channel count, because its storage is sized in this specification, and routes at 52.7% utilization in 164.16 x
-142.56 um. With the band at 112.32 um the die is therefore 699.84 x 406.08 um (1.72:1) (runs of the routed
-layouts).
+The estimate rests on a partition of 22,000 cells. The partition synthesizes to 41,727 cells at the smallest
+channel count, because its storage is sized in this specification, and routes at 54.7% utilization in 164.16 x
+138.24 um. With the band at 112.32 um the die is therefore 699.84 x 397.44 um (1.76:1) (route-2 of each level).
+At 58% the same cell area fits a partition of 155.52 x 138.24 um, as the RTL freeze record derives.
 
 The south row is the north partition mirrored about the x axis, so one abstract serves all eight.
 
