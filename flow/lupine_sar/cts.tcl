@@ -208,6 +208,7 @@ refresh_port_budgets
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
+buffer_remaining_inputs BUFx4f_ASAP7_75t_SL $trunk_buffer _cts
 detailed_placement
 check_placement -verbose
 

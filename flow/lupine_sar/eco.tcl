@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # the routed layout, timed on its extracted wires
 load_stage 7_route
 set_routing_layers -signal M2-M7 -clock M4-M7
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_wires $::env(RESULTS_DIR)/8_eco_routed.spef
 refresh_port_budgets
 report_corner_timing 8_eco_routed
 
@@ -20,7 +20,7 @@ lock_unchanged $state LOCKED
 balance_clock_pads 3 {}
 lock_unchanged $state PLACED
 route_touched_nets $state
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_wires $::env(RESULTS_DIR)/8_eco_balanced.spef
 refresh_port_budgets
 report_clock_regions $::env(REPORTS_DIR)/8_eco.clock
 
@@ -37,6 +37,7 @@ repair_timing -hold -hold_margin 10 -skip_cell_moves
 
 # the setup repair sizes cells down for area, which left 24 pins over the slew limit of 320 ps
 repair_design
+buffer_remaining_inputs BUFx4f_ASAP7_75t_SL $trunk_buffer _eco
 lock_unchanged $state LOCKED
 detailed_placement
 lock_unchanged $state PLACED

@@ -11,8 +11,7 @@ write_top_chains 8 $::env(REPORTS_DIR)/final.chains
 
 # extraction drops the router's patches: the database and the DEF are written first
 save_stage final
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/final.spef
+extract_wires $::env(RESULTS_DIR)/final.spef
 refresh_port_budgets
 report_corner_timing final
 report_clock_regions $::env(REPORTS_DIR)/final.clock

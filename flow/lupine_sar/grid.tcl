@@ -64,8 +64,10 @@ proc strap_blocks {straps x half} {
   return 0
 }
 
-# a buffer beside each input pin whose net still reaches a cell other than a buffer
-proc buffer_remaining_inputs {cell clock_cell} {
+# A buffer beside each input pin whose net still reaches a cell other than a buffer. Setup repair removes buffers
+# and rebuilds cones of logic, port buffers among them, so each stage's repairs end with this again, the new names
+# taking the stage's suffix.
+proc buffer_remaining_inputs {cell clock_cell {suffix ""}} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set count 0
@@ -89,7 +91,7 @@ proc buffer_remaining_inputs {cell clock_cell} {
     set name [string map {[ _ ] _} [$bterm getName]]
     set chosen [expr {[sta::is_clock [sta_pin [lindex [net_loads $net] 0]]] ? $clock_cell : $cell}]
     insert_buffer -buffer_cell $chosen -net [$net getName] -location [list $x $y] \
-      -buffer_name input_${name}_buffer -net_name input_${name}
+      -buffer_name input_${name}${suffix}_buffer -net_name input_${name}${suffix}
     incr count
   }
   puts "ports: $count more inputs buffered"

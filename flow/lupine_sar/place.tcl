@@ -11,6 +11,7 @@ buffer_ports
 buffer_remaining_inputs BUFx4f_ASAP7_75t_SL $trunk_buffer
 repair_design
 repair_timing -setup
+buffer_remaining_inputs BUFx4f_ASAP7_75t_SL $trunk_buffer _place
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -17,6 +17,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
+buffer_remaining_inputs BUFx4f_ASAP7_75t_SL $trunk_buffer _route
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/7_route_repaired.congestion

@@ -68,6 +68,19 @@ proc refresh_port_budgets {} {
   }
 }
 
+# The extraction reaches the timer only through a SPEF written and read again; without that, the stages after
+# routing timed the wires by estimate, and balanced the clock 155 ps earlier than sign-off measured it. The
+# technology gives the cuts no resistance, so the platform's via resistances are set first, in ohms, as sign-off's
+# extraction sets them.
+proc extract_wires {spef} {
+  foreach layer {V1 V2 V3 V4 V5 V6 V7 V8 V9} ohms {17.2 17.2 17.2 11.8 11.8 8.2 8.2 6.3 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_corner_parasitics [dict create slow $spef typical $spef fast $spef]
+}
+
 # the nets whose pins an edit changed or moved lose their wires, and the router routes them again
 proc route_touched_nets {state {name 8_eco}} {
   set touched [touched_nets $state]

@@ -21,6 +21,7 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 5} {
 }
 repair_timing -hold -hold_margin 10 -skip_cell_moves
 repair_design
+buffer_remaining_inputs BUFx4f_ASAP7_75t_SL $trunk_buffer _signoff_eco
 lock_unchanged $state LOCKED
 detailed_placement
 lock_unchanged $state PLACED
