@@ -174,9 +174,9 @@ specification unless another document is named. Runs are tests of the top testbe
      - Band height 110 um, partition about 105.5 x 72.5 um, die about 472 x 295 um, all on the area estimate.
        The routed partition is 164.16 x 138.24 um and the die 699.84 x 397.44 um with a 112.32 um band (Outline)
        (Band cut, Outline).
-     - top global route with no overflow at the band. In the top's route-2 the global route left 6,527 tracks
-       over the adjusted capacity on 6,117 gcell edges (at most 3 on one edge, every one under the raw
-       capacity), the tightest at 112% inside the band near its centre, and detailed routing ended with no
+     - top global route with no overflow at the band. In the top's route-3 the global route left 6,559 tracks
+       over the adjusted capacity on 6,153 gcell edges (at most 3 on one edge, every one under the raw
+       capacity), the tightest at 115% inside the band near its centre, and detailed routing ended with no
        violation: the band routes, with little room to spare
    * - SZ-5
      - low

@@ -718,7 +718,7 @@ about 472 x 295 um (estimate).
 
 The estimate rests on a partition of 22,000 cells. The partition synthesizes to 41,727 cells at the smallest
 channel count, because its storage is sized in this specification, and routes at 54.7% utilization in 164.16 x
-138.24 um. With the band at 112.32 um the die is therefore 699.84 x 397.44 um (1.76:1) (route-2 of each level).
+138.24 um. With the band at 112.32 um the die is therefore 699.84 x 397.44 um (1.76:1) (route-2 of the partition, route-3 of the top).
 At 58% the same cell area fits a partition of 155.52 x 138.24 um, as the RTL freeze record derives.
 
 The south row is the north partition mirrored about the x axis, so one abstract serves all eight.

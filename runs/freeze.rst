@@ -1,0 +1,66 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit ac827ff, the last change to ``rtl/`` (the connection table's reset value). Both levels
+were routed to GDS on it: the partition in route-2 and the top in route-3. From the freeze on, the landing check
+runs the coverage of both levels beside the bench, and a change to the RTL needs a reason from a sign-off report,
+the design review or a failing test, named in its commit message.
+
+Measured sizes
+--------------
+
+Cell counts leave out fill, tap and decap cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition ``lupine_port``
+     - Top ``lupine_sar``
+     - Run
+   * - synthesized cells
+     - 41,727, of them 22,487 registers
+     - 33,302, of them 14,988 registers
+     - synthesis on commit ac827ff
+   * - routed cells
+     - 53,396
+     - 75,492 of its own, eight partitions and 16 register file macros
+     - route-2 of the partition, route-3 of the top
+   * - whole block, routed
+     - 8 x 53,396 + 75,492 = 502,660 cells
+     -
+     - route-2 of the partition, route-3 of the top
+   * - routed cell area
+     - 12,067 um2, 54.7% of the core
+     - 197,420 um2 with the partitions and macros, 71% of the core
+     - route-2 of the partition, route-3 of the top
+
+The block is 2.6 times the plan's 196,000 cells. The partition's storage (the ingress answer buffer, the egress
+FIFO and the tables) is sized in the specification and was not cut.
+
+Outlines
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Die
+     - Core
+     - Note
+   * - partition, routed
+     - 164.16 x 138.24 um
+     - 162.00 x 136.08 um
+     - 54.7% utilization (route-2)
+   * - partition at 58%
+     - 155.52 x 138.24 um
+     - 153.36 x 136.08 um
+     - the routed cell area of 12,067 um2 at 58% needs a core of 20,805 um2; at the routed core's height and on the
+       die's step of 1.728 um this gives 57.8%
+   * - top, routed
+     - 699.84 x 397.44 um (1.76:1)
+     - the die, rows from edge to edge
+     - partition rows at the routed partition's height, band of 112.32 um (route-3)
+
+The layouts of this record keep the routed partition outline, which leaves 3.3 points of utilization unused. A
+partition rebuilt at 155.52 um would narrow the die by 4 x 8.64 = 34.56 um to 665.28 um.
