@@ -152,3 +152,27 @@ figures use propagated clocks and extracted parasitics.
      - 0
      - 54.7%, die 164.16 x 138.24 um
      - routing
+   * - route-2
+     - lupine_sar
+     - rebuilt on the partition of route-2; net names apart from cell names (sign-off's slack and electrical
+       checks alone)
+     - ac827ff (RTL), 883075d (flow)
+     - -18.5 (sign-off); -10.8 by the flow's estimate
+     - -155.8 (sign-off)
+     - -75.6 shift, -4.9 func (sign-off)
+     - 6,527 tracks over the adjusted capacity
+     - 0 (router)
+     - die 699.84 x 397.44 um
+     - signoff
+   * - route-3
+     - lupine_sar
+     - the routed stages timed on their extraction read back, with via resistances; port buffers restored
+       after each repair (sign-off's slack and electrical checks alone)
+     - ac827ff (RTL), 6465d39 (flow)
+     - +5.1 (sign-off); +2.0 (flow)
+     - 0
+     - +15.4 (sign-off, FF); +16.4 (flow)
+     - 6,559 tracks over the adjusted capacity, tightest 115%
+     - 0 (router)
+     - die 699.84 x 397.44 um, 71%
+     - signoff
