@@ -1886,6 +1886,8 @@ module lupine_tb;
       env.line_reset_held[port] = 1;
     end
     u_axi.abandon();
+    // the shift left the partitions at random, so outputs are judged again only once the reset has acted
+    env.outputs_judged = 0;
     #(20000.0);
     core_clocks_held = 0;
     line_clocks_held = 0;
