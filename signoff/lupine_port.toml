@@ -65,6 +65,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# the stale row of the playout decision, which no count of the top's slot counter reaches
+[[extra_bench]]
+top = "lupine_port_tb"
+files = ["model/lupine_model_pkg.sv", "tb/lupine_port_tb.sv"]
+plusargs = ["+test=stale"]
+
 # the top's register file, which the partition's bench simulates around it
 [[macro]]
 name = "fakeregfile_128x64"
