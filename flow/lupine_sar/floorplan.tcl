@@ -126,4 +126,35 @@ check_macros
 # rows end at the halos; the channels keep none
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -row_min_width 14
 
+# The outermost VDD rails, one row in from the north and south edges, meet few of the M5 straps, which end on
+# them, and the static drop along the south one reached 19% at the port buffers. The two rows at each edge take
+# no cells: blockages fill the gaps between the taps and end caps there.
+set edge_rows [expr {round(0.54 * $micron)}]
+set die_top [expr {round($die_height * $micron)}]
+set die_right [expr {round($die_width * $micron)}]
+set edge_blockages 0
+foreach {low high} [list 0 $edge_rows [expr {$die_top - $edge_rows}] $die_top] {
+  set taken {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isPlaced] && [$box yMin] < $high && [$box yMax] > $low} {
+      lappend taken [list [$box xMin] [$box xMax]]
+    }
+  }
+  set x 0
+  foreach span [lsort -integer -index 0 $taken] {
+    lassign $span taken_low taken_high
+    if {$taken_low > $x} {
+      odb::dbBlockage_create $block $x $low $taken_low $high
+      incr edge_blockages
+    }
+    set x [expr {max($x, $taken_high)}]
+  }
+  if {$x < $die_right} {
+    odb::dbBlockage_create $block $x $low $die_right $high
+    incr edge_blockages
+  }
+}
+puts "floorplan: $edge_blockages blockages on the edge rows"
+
 save_stage 1_floorplan
