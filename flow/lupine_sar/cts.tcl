@@ -65,6 +65,26 @@ foreach gate [concat [dict keys $port_gates] [list $band_gate] $bank_gates] {
   $gate swapMaster [$db findMaster $gate_cell]
 }
 
+# Each macro's gates stand beside its clock pins, outside the macro's edge, the read gate a row above the write
+# gate. Left to the placer, bank 4's read gates drifted 80 um towards their enables, and the tree clocked that
+# bank's macros up to 100 ps after the others.
+foreach memory [instances_of fakeregfile_128x64] {
+  set outline [$memory getBBox]
+  set row 0
+  foreach pin {wclk rclk} {
+    set gate [[net_driver [[$memory findITerm $pin] getNet]] getInst]
+    set box [[$memory findITerm $pin] getBBox]
+    set gate_width [expr {double([[$gate getMaster] getWidth]) / $micron}]
+    if {[$box xMin] == [$outline xMin]} {
+      set x [expr {double([$outline xMin]) / $micron - $gate_width - 0.5}]
+    } else {
+      set x [expr {double([$outline xMax]) / $micron + 0.5}]
+    }
+    place_at $gate $x [expr {double([$box yMin]) / $micron - 0.27 + 0.27 * $row}]
+    incr row
+  }
+}
+
 # enable registers beside their gates, on the ungated tree
 foreach gate [concat [dict keys $port_gates] [list $band_gate]] {
   lassign [$gate getLocation] x y
