@@ -141,3 +141,64 @@ minutes at six threads. Sign-off's checks run one by one on it passed all 16 tha
 hold +10.1 ps in both modes, clock latency 214 ps with 55 ps of skew, DRC 0. Die 164.16 x 138.24 um, 54.7%
 utilization, 53,396 placed cells, global route two tracks over on two gcell edges. Power and IR were not rerun
 on route-2.
+
+Top, route-4 and route-5
+------------------------
+
+Both levels were rebuilt from synthesis on a new machine, RTL of commit ac827ff. The partition came out equal to
+route-2 (sign-off's slack check read setup +35.1 ps and hold +10.1 ps again), and the top was routed twice on it.
+
+route-4 (flow of commit 9ce600b) keeps the two rows at the north and south die edges free of cells, because in
+route-3 the static drop of the outermost VDD rail, which meets few of the M5 straps, reached 19.1% under the input
+buffers beside the port pins. Its timing matched route-3's, but the tree builder's branch to the macros' clock
+gates spread 192 to 327 ps: bank 4's read gates had been placed 80 um from their macros, towards their enables,
+and that bank's macros were clocked at up to 610.8 ps (SS), past the insertion window.
+
+route-5 (flow of commit 8cae379) places every bank's two gates beside its macro's clock pins before the tree is
+built. The macros' branch then came out at 205.1 to 206.3 ps, and only the clock tree and the stages after it
+were run again. Flow's final report at the slow corner (SS) unless stated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-4
+     - route-5
+   * - setup WNS, functional
+     - +1.9 ps
+     - +2.2 ps
+   * - hold WNS, functional, fast corner
+     - +14.7 ps
+     - +15.8 ps
+   * - trunk at the eight partition clock pins
+     - 340.4 to 364.2 ps
+     - 350.1 to 369.5 ps (19.3 ps)
+   * - macro clock pins
+     - 483.7 to 610.8 ps
+     - 510.8 to 524.8 ps
+   * - every core clock sink
+     - 483.7 to 610.8 ps (127.1 ps)
+     - 510.8 to 566.0 ps (55.2 ps)
+   * - cfg_clk against the core registers' mean
+     - +18.8 ps
+     - -12.4 ps
+   * - global route, tracks over the adjusted capacity
+     - 7,617 on 7,146 gcell edges
+     - 6,998 on 6,585 gcell edges
+   * - detailed route
+     - 0 violations
+     - 0 violations
+
+The latest core sinks of route-5 (566.0 ps) are the stores of one port's write queue for one bank, behind their
+own clock gate, whose branch the tree builder does not balance against the band's registers.
+
+Of the top's core registers, 8,611 of the band's 14,179 stand behind the 629 clock gates that synthesis inferred.
+In route-5 they came out of routing with a mean of 541.5 ps, level with the other band registers (539.0 ps), but
+spread from 525.0 to 566.0 ps, against 527.2 to 553.0 ps for the rest. The tree builder balanced them on estimated
+wires to within 30.7 ps.
+
+route-6, a trial not kept, swapped those gates from ICGx1 (RVT) to ICGx2 (SLVT) before the tree was built. At the
+clock tree stage the band's spread fell to 21.8 ps, but once routed it rose to 73.2 ps, with the latest register
+at 585.1 ps (SS), setup at -15.4 ps on 3 endpoints and cfg_clk at -32.9 ps against the core registers at the fast
+corner. The swap was dropped and route-5 stays the top's layout. The tail behind the synthesized gates, which the
+estimate does not show, remains the limit of the insertion window.
