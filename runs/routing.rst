@@ -202,3 +202,43 @@ clock tree stage the band's spread fell to 21.8 ps, but once routed it rose to 7
 at 585.1 ps (SS), setup at -15.4 ps on 3 endpoints and cfg_clk at -32.9 ps against the core registers at the fast
 corner. The swap was dropped and route-5 stays the top's layout. The tail behind the synthesized gates, which the
 estimate does not show, remains the limit of the insertion window.
+
+route-7 (flow of the commit that adds it) keeps route-5's tree and works on the routed layout instead: the ECO
+stage, timed on the extracted wires, gives each of the synthesized gates whose last register passes 552 ps an
+ICGx2 (SLVT) gate, 44 of the 629, before the pads are set again. Only the ECO and final stages were run again.
+Flow's final report at the slow corner (SS) unless stated, and sign-off's slack check run alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-5
+     - route-7
+   * - setup WNS, functional, sign-off
+     - +2.4 ps
+     - +4.4 ps
+   * - hold WNS, sign-off (FF)
+     - +15.5 ps
+     - +15.4 ps
+   * - band registers
+     - 525.0 to 566.0 ps
+     - 524.5 to 555.0 ps
+   * - ungated registers
+     - 526.9 to 548.6 ps
+     - 532.4 to 559.8 ps
+   * - every core clock sink
+     - 510.8 to 566.0 ps (55.2 ps)
+     - 512.0 to 559.8 ps (47.8 ps)
+   * - trunk at the eight partition clock pins
+     - 350.1 to 369.5 ps
+     - 351.4 to 370.7 ps
+   * - cfg_clk against the core registers' mean, SS and FF
+     - -12.4 and -28.5 ps
+     - -13.6 and -29.9 ps
+   * - detailed route
+     - 0 violations
+     - 0 violations
+
+Every sink now lies inside the window, with 0.2 ps to spare at the ungated registers of the third column, whose
+pad stands 9 ps late because its shortest step is one 18 ps buffer. cfg_clk's offset at the fast corner keeps
+0.1 ps of the 30 ps allowed.

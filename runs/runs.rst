@@ -176,3 +176,58 @@ figures use propagated clocks and extracted parasitics.
      - 0 (router)
      - die 699.84 x 397.44 um, 71%
      - signoff
+   * - signoff-3
+     - lupine_port
+     - whole sign-off run on route-2, both modes, every corner; gate-level run scanprov failed (a fault of the bench)
+     - ac827ff (RTL), 0b8fbed (bench)
+     - +35.1 (sign-off)
+     - 0
+     - +10.1 (sign-off, FF)
+     - 2 tracks
+     - 0 (sign-off deck, 48 windows)
+     - 54.7%, die 164.16 x 138.24 um
+     - signoff
+   * - route-4
+     - lupine_sar
+     - edge rows at north and south kept free of cells, for the outermost rail's drop
+     - ac827ff (RTL), 9ce600b (flow)
+     - +1.9 (flow)
+     - 0
+     - +14.7 (flow, FF)
+     - 7,617 tracks over the adjusted capacity on 7,146 gcell edges
+     - 0 (router)
+     - die 699.84 x 397.44 um
+     - routing
+   * - route-5
+     - lupine_sar
+     - each bank's clock gates placed beside its macro before the tree
+     - ac827ff (RTL), 8cae379 (flow)
+     - +2.2 (flow); +2.4 (sign-off's slack check)
+     - 0
+     - +15.8 (flow, FF); +15.5 (sign-off's slack check)
+     - 6,998 tracks over the adjusted capacity on 6,585 gcell edges
+     - 0 (router)
+     - 197,398 um2 of cells, 71%, die 699.84 x 397.44 um
+     - routing
+   * - route-6
+     - lupine_sar
+     - trial, not kept: the synthesized clock gates swapped to SLVT before the tree
+     - ac827ff (RTL), 8cae379 (flow) with the swap
+     - -15.4 (flow), 3 endpoints
+     - -38.8 (flow)
+     - +15.4 (flow, FF)
+     - not compared
+     - 0 (router)
+     - die 699.84 x 397.44 um
+     - routing
+   * - route-7
+     - lupine_sar
+     - route-5 with the late synthesized clock gates swapped to ICGx2 (SLVT) in the ECO stage
+     - ac827ff (RTL), this row's commit (flow)
+     - +2.4 (flow); +4.4 (sign-off's slack check)
+     - 0
+     - +16.0 (flow, FF); +15.4 (sign-off's slack check)
+     - not rerouted globally (ECO)
+     - 0 (router)
+     - 197,398 um2 of cells, 71%, die 699.84 x 397.44 um
+     - routing

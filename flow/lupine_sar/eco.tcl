@@ -17,6 +17,26 @@ remove_fillers
 set state [layout_state]
 global_route -start_incremental
 lock_unchanged $state LOCKED
+
+# Gated branches whose last register passes 552 ps at the slow corner get an SLVT gate of twice the drive. Their
+# routed wires put up to 26 ps on them that the tree's estimate did not show, past the window's end of 560 ps;
+# the same swap on every gate before the tree widened the routed spread instead.
+set late_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] == "ICGx1_ASAP7_75t_R"} {
+    set sinks [clock_sinks [output_net $inst]]
+    if {[llength $sinks] && [lindex [spread [arrivals $sinks slow]] 1] > 552.0} {
+      lappend late_gates $inst
+    }
+  }
+}
+foreach gate $late_gates {
+  $gate swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+  $gate setPlacementStatus PLACED
+}
+puts "eco: [llength $late_gates] late clock gates swapped"
+detailed_placement
+
 balance_clock_pads 3 {}
 lock_unchanged $state PLACED
 route_touched_nets $state
