@@ -203,7 +203,7 @@ at 585.1 ps (SS), setup at -15.4 ps on 3 endpoints and cfg_clk at -32.9 ps again
 corner. The swap was dropped and route-5 stays the top's layout. The tail behind the synthesized gates, which the
 estimate does not show, remains the limit of the insertion window.
 
-route-7 (flow of the commit that adds it) keeps route-5's tree and works on the routed layout instead: the ECO
+route-7 (flow of commit 1085688) keeps route-5's tree and works on the routed layout instead: the ECO
 stage, timed on the extracted wires, gives each of the synthesized gates whose last register passes 552 ps an
 ICGx2 (SLVT) gate, 44 of the 629, before the pads are set again. Only the ECO and final stages were run again.
 Flow's final report at the slow corner (SS) unless stated, and sign-off's slack check run alone:
@@ -242,3 +242,19 @@ Flow's final report at the slow corner (SS) unless stated, and sign-off's slack 
 Every sink now lies inside the window, with 0.2 ps to spare at the ungated registers of the third column, whose
 pad stands 9 ps late because its shortest step is one 18 ps buffer. cfg_clk's offset at the fast corner keeps
 0.1 ps of the 30 ps allowed.
+
+route-7's configuration registers stand level with the partitions at the slow corner, but their branch is short,
+all cells and little wire, and gains some 30 ps on the core registers at the fast corner: the project's clock
+report, which takes core_clk's mean over the partitions' registers too, read cfg_clk 33.0 ps ahead of it there,
+against the 30 ps allowed.
+
+route-8, a trial not kept, set the configuration pad 18 ps after the partitions at both the clock tree and the
+ECO stage. cfg_clk then stood 1.9 ps after the top's core registers at SS and 18.7 ps ahead at FF, and every core
+sink lay in 486.3 to 551.7 ps, but the new tree missed setup by 0.9 ps at sign-off (fab_sync into the slot counter).
+The ECO stage on sign-off's own parasitics left a write path into a bank 2 macro at -26.9 ps, so route-8 was
+dropped.
+
+route-9, a trial not kept, left the tree stage as in route-7 and asked the ECO stage alone for the 18 ps. Its pad
+rounds, timed without new parasitics for the added cells, ended 17.2 ps short of that, with cfg_clk 28.4 ps ahead
+of the top's core registers at FF (flow's report), little better than route-7. route-7 stays the top's layout,
+and the offset at the fast corner stays listed.

@@ -223,11 +223,33 @@ figures use propagated clocks and extracted parasitics.
    * - route-7
      - lupine_sar
      - route-5 with the late synthesized clock gates swapped to ICGx2 (SLVT) in the ECO stage
-     - ac827ff (RTL), this row's commit (flow)
+     - ac827ff (RTL), 1085688 (flow)
      - +2.4 (flow); +4.4 (sign-off's slack check)
      - 0
      - +16.0 (flow, FF); +15.4 (sign-off's slack check)
      - not rerouted globally (ECO)
      - 0 (router)
      - 197,398 um2 of cells, 71%, die 699.84 x 397.44 um
+     - routing
+   * - route-8
+     - lupine_sar
+     - trial, not kept: the configuration pad 18 ps after the partitions at the tree and ECO stages
+     - ac827ff (RTL), 1085688 (flow) with the change
+     - -0.1 (flow); -0.9 (sign-off's slack check); -26.9 (flow) after the ECO on sign-off's parasitics
+     - -0.3 (flow)
+     - +16.5 (flow, FF); +15.6 (sign-off's slack check)
+     - not compared
+     - 0 (router)
+     - die 699.84 x 397.44 um
+     - routing
+   * - route-9
+     - lupine_sar
+     - trial, not kept: route-7 with the configuration pad 18 ps later in the ECO stage alone
+     - ac827ff (RTL), 1085688 (flow) with the change
+     - +2.0 (flow)
+     - 0
+     - +16.3 (flow, FF)
+     - not rerouted globally (ECO)
+     - 0 (router)
+     - die 699.84 x 397.44 um
      - routing
