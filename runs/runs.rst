@@ -253,3 +253,14 @@ figures use propagated clocks and extracted parasitics.
      - 0 (router)
      - die 699.84 x 397.44 um
      - routing
+   * - signoff-4
+     - lupine_port
+     - whole sign-off run on route-2 rebuilt, both modes, every corner: SIGNOFF PASS
+     - ac827ff (RTL), fa68974 (bench), 8cae379
+     - +35.1 (sign-off)
+     - 0
+     - +10.1 (sign-off, FF)
+     - 2 tracks
+     - 0 (sign-off deck, 48 windows)
+     - 54.7%, die 164.16 x 138.24 um
+     - signoff
