@@ -7,12 +7,30 @@ set report [measure_env MEASURE_REPORT required]
 read_corner $corner
 read_design
 
-# before the tree the constraints take ideal clocks, as the flow does
+# before the tree the constraints take ideal clocks, as the flow does; after it the port budgets count from the
+# registers' mean arrival, which the constraints measure as they are read
 set ::clock_tree_built [measure_env MEASURE_TREE 0]
-read_sdc [measure_file [measure_env MEASURE_SDC required]]
-if {$::clock_tree_built} {
-  set_propagated_clock [all_clocks]
+set sdc [measure_file [measure_env MEASURE_SDC required]]
+sta::redirect_string_begin
+set status [catch {read_sdc $sdc} message]
+set sdc_text [sta::redirect_string_end]
+puts -nonewline $sdc_text
+if {$status} {
+  measure_fail "$sdc does not read: $message"
 }
+
+# An exception that ends on a partition pin holds where the partition is a timing view, but in the flat netlist that
+# pin is no endpoint and the exception is dropped. Such paths are timed here as the netlist stands.
+set dropped [lsort -unique [regexp -all -inline {'[^']+' is not a valid endpoint} $sdc_text]]
+if {[llength $dropped]} {
+  set names [lmap entry $dropped {lindex [split $entry '] 1}]
+  puts "flat_timing: note [llength $names] pins named as exception endpoints in [file tail $sdc] are no endpoints in the flat netlist, and those exceptions are not applied (first: [lrange $names 0 3])"
+}
+if {$::clock_tree_built} {
+  propagate_clocks
+}
+sta::worst_slack_cmd max
+puts "flat_timing: constraints read and timed after [elapsed]"
 
 set block [measure_env MEASURE_BLOCK required]
 set instances [get_cells -quiet -filter "ref_name == $block" *]
@@ -21,61 +39,82 @@ if {![llength $instances]} {
 }
 
 set failures 0
+proc fail {message} {
+  global failures
+  incr failures
+  puts "flat_timing: FAIL $message"
+}
+
 set shown [measure_env MEASURE_PATHS 5]
 set file [open $report w]
 puts $file "flat timing, corner $corner, mode $mode, [llength $instances] instances of $block"
 
-# {slack start end} of each path of a report_checks text
-proc checks {arguments} {
-  global file shown
-  with_output_to_variable text [concat report_checks $arguments -group_path_count $shown -sort_by_slack -digits 1]
-  puts $file $text
-  set found {}
-  foreach block [lrange [split [string map {"Startpoint: " \x01} $text] \x01] 1 end] {
-    if {[regexp {^(\S+)} $block -> start] && [regexp -line {^Endpoint: (\S+)} $block -> end]
-        && [regexp -line {^\s*(-?[0-9.]+)\s+slack} $block -> slack]} {
-      lappend found [list $slack $start $end]
-    }
-  }
-  return [lsort -real -index 0 $found]
+proc path_line {path_end} {
+  set start [get_full_name [get_property $path_end startpoint]]
+  set end [get_full_name [get_property $path_end endpoint]]
+  return [format "%8.1f ps  %s -> %s" [get_property $path_end slack] $start $end]
 }
 
+# the worst paths of every group, worst first
+proc worst_paths {arguments} {
+  global shown
+  set found {}
+  foreach path_end [find_timing_paths {*}$arguments -group_path_count $shown -sort_by_slack] {
+    lappend found [list [get_property $path_end slack] $path_end]
+  }
+  return [lmap entry [lrange [lsort -real -index 0 $found] 0 [expr {$shown - 1}]] {lindex $entry 1}]
+}
+
+proc write_paths {title path_ends} {
+  global file
+  with_output_to_variable text [list sta::report_path_ends $path_ends]
+  puts $file "\n$title\n\n$text"
+}
+
+# Paths through any pin of a partition instance enter or leave it.
 set boundary [get_pins -of_objects $instances]
 foreach {check side} {setup max hold min} {
-  puts $file "\n$check, worst paths overall"
-  set worst [checks [list -path_delay $side]]
-  if {![llength $worst]} {
-    puts "flat_timing: $check: no constrained path"
-    incr failures
+  set worst [expr {[sta::worst_slack_cmd $side] * 1e12}]
+  set total [expr {[sta::total_negative_slack_cmd $side] * 1e12}]
+  if {$worst > 1e6} {
+    fail "$check: no constrained path"
     continue
   }
-  lassign [lindex $worst 0] slack start end
-  puts [format "flat_timing %s %s %s: worst %8.1f ps  %s -> %s" $corner $mode $check $slack $start $end]
-  if {$slack < 0} {
-    incr failures
+  set failing [sta::endpoint_violation_count $side]
+  puts [format "flat_timing %s %s %s: WNS %.1f ps, TNS %.1f ps, %d endpoints fail" $corner $mode $check $worst \
+    $total $failing]
+  if {$failing} {
+    set scan_inputs 0
+    set ends [find_timing_paths -path_delay $side -slack_max 0 -group_path_count $failing -endpoint_path_count 1 \
+      -unique_paths_to_endpoint]
+    foreach path_end $ends {
+      if {[string match */SI [get_full_name [get_property $path_end endpoint]]]} {
+        incr scan_inputs
+      }
+    }
+    puts "flat_timing $corner $mode $check: $scan_inputs of [llength $ends] failing endpoints are scan inputs (SI)"
   }
+  if {$worst < 0} {
+    fail [format "%s: WNS %.1f ps" $check $worst]
+  }
+  write_paths "$check, worst paths overall" [worst_paths [list -path_delay $side]]
 
-  # paths through any pin of a partition instance enter or leave it
-  puts $file "\n$check, worst paths across a partition boundary"
-  set crossing [checks [list -path_delay $side -through $boundary]]
+  set crossing [worst_paths [list -path_delay $side -through $boundary]]
   if {![llength $crossing]} {
-    puts "flat_timing: $check: no path crosses a partition boundary"
-    incr failures
+    fail "$check: no path crosses a partition boundary"
     continue
   }
-  foreach path [lrange $crossing 0 [expr {$shown - 1}]] {
-    lassign $path slack start end
-    puts [format "flat_timing %s %s %s: crossing %8.1f ps  %s -> %s" $corner $mode $check $slack $start $end]
+  foreach path_end $crossing {
+    puts "flat_timing $corner $mode $check: crossing [path_line $path_end]"
   }
-  if {[lindex $crossing 0 0] < 0} {
-    incr failures
-  }
+  write_paths "$check, worst paths across a partition boundary" $crossing
+  puts "flat_timing: $check reported after [elapsed]"
 }
 close $file
 
 if {$failures} {
-  puts "flat_timing $corner $mode: FAIL, $failures of 4 figures below 0 or missing (report $report)"
+  puts "flat_timing $corner $mode: FAIL, $failures failures (report $report) after [elapsed]"
   exit 1
 }
-puts "flat_timing $corner $mode: PASS (report $report)"
+puts "flat_timing $corner $mode: PASS (report $report) after [elapsed]"
 exit 0
