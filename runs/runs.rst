@@ -264,3 +264,14 @@ figures use propagated clocks and extracted parasitics.
      - 0 (sign-off deck, 48 windows)
      - 54.7%, die 164.16 x 138.24 um
      - signoff
+   * - signoff-top-1
+     - lupine_sar
+     - whole sign-off run on route-7, both modes, every corner: SIGNOFF FAIL on ir, clocks, sdc and exceptions
+     - ac827ff (RTL), 1085688 (flow), f735348
+     - +4.4 (sign-off)
+     - 0
+     - +15.4 (sign-off, FF)
+     - not rerouted globally (ECO)
+     - 0 (sign-off deck, 560 windows)
+     - 71.0%, die 699.84 x 397.44 um
+     - signoff

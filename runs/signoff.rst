@@ -136,3 +136,124 @@ the reset after the shift has acted); 3 h 22 min at 7 cores, beside the top's la
 The two surviving control mutants, the playout's decision phase and the reset value of ``calendar_wait``, are
 above the bar and want sharper tests. DRC ran on 48 of the 238 windows that the deck draws; the rest were not
 checked in this run.
+
+Top, signoff-top-1
+------------------
+
+Layout route-7 (flow of commit 1085688) on the partition of route-2, configuration of commit f735348, with the
+partition's whole run signoff-4 passed beside it; 1 h 55 min at 12 cores.
+
+::
+
+    PASS  size, structure, design, placement, bench (25 of 25), grid, crossings, macros, equiv, coverage, rtl
+    PASS  parasitics, electrical, corners, slack (36 of 36), gatesim (24 of 24), mutants, power (12 of 12), lvs
+    FAIL  ir           1 of 2 items passed, 2241 s
+            fail drop/VSS: 6.4149 % (at most 2), 44.9 mV at clkbuf_2_2_0_clock_ungated_7_out (647.514, 143.1)
+    PASS  routing      6 of 6 items passed, 3034 s
+    FAIL  exceptions   2 of 3 items passed, 5031 s
+            fail paths: 1 of 16 exceptions match no path in any mode: set_false_path at constraints/lupine_sar/func.sdc:93 ...
+    FAIL  clocks       11 of 13 items passed, 5032 s
+            fail slew/func/TT: 63.808 ps (at most 60), gen_port[4].u_write_queue.gen_bank[2].gen_store[1].word[85]$_DFFE_PP_/CLK; 4 of 15052 pins over
+    PASS  constrained  19 of 19 items passed, 5033 s
+    FAIL  sdc          29 of 30 items passed, 5044 s
+            fail output_delay/shift: lrx0_flush, lrx0_req, lrx0_req_chan[0] and 1157 more: [0.5657, 3.566] ns against the mean clock arrival at SS ...
+    PASS  drc          3 of 3 items passed, 6884 s
+            note: the deck ran on 560 of the die's 2800 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF FAIL lupine_sar (not signed off): 25 passed; failed: ir, clocks, sdc, exceptions
+
+.. list-table:: Figures of signoff-top-1 (timing figures are estimates: the macro has a typical view only)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, worst of modes and corners
+     - +4.4 ps (functional, SS)
+   * - hold slack, worst
+     - +15.4 ps (FF)
+   * - power (workload, typical corner)
+     - 235.0 mW, of it 187.1 mW in the 16 macros (2.0 mW each added) and 10.9 mW in the clock tree
+   * - static IR drop
+     - VSS 6.41% (44.9 mV), VDD 1.56%
+   * - clock latency and skew (the top's own registers)
+     - 565.7 ps, skew 94.9 ps
+   * - DRC
+     - 0 in the 560 windows the deck ran on
+   * - coverage
+     - 99.4% of lines, 98.6% of branches
+   * - mutants
+     - 90.0% killed, 90.0% of control mutants
+   * - cells
+     - 33,278 synthesized, 75,428 placed at the top, 367,018 with the eight partitions; 71.0% utilization
+
+Four checks fail. The VSS drop sits on the band's southmost cell row (y = 143.1 um) along its whole width, 884
+instances over 2%, the next rail up at about a seventh of it: that rail meets few straps beside the south
+partitions, as the die's edge rows did for VDD in route-3, and wants the same cure (a free row or more straps). The
+four clock pins over the slew limit hang on a gated branch whose gate the ECO stage swapped, with a leaf buffer 20
+to 30 um from its registers. The shift-mode budget of the framer outputs counts from scan_clk's edge at the pins,
+which sign-off reads as a minimum of +0.57 ns against the mean arrival; it wants the budget written against the
+mean with a minimum of about -0.6 ns. The hold false paths between different line clocks match nothing, since a
+lockup on the core clock stands between every two partitions of a chain, and can be dropped. None of these was
+mended in this run, since each needs the top's layout or constraints changed and a new whole run.
+
+Project's measurements, measure-3
+---------------------------------
+
+``make measure MEASURE_STAGE=final`` at four threads, scripts of commit e9207da (the partition's tree judged
+against its 210 ps share after this run, at the slow corner only, where it passed: 171.8 to 193.2 ps). The
+partition is route-2. The top's runs started before route-7 replaced route-5 in the build folder read route-5
+(measures-sar and flat timing at FF and in shift mode at SS); the clock reports and the functional flat timing at
+SS read route-7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Verdict
+     - Figures
+   * - scan shift, partition and top
+     - pass
+     - 8 chains each, 22,487 flops in the partition, 22,350 to 25,000 a chain at the top
+   * - clock report, partition (SS, FF)
+     - pass
+     - core_clk 171.8 to 193.2 ps, skew 21.4 ps (SS); line_clk 206.3 to 221.7 ps, skew 15.3 ps
+   * - clock report, top, SS (route-7)
+     - pass
+     - core_clk 507.6 to 559.8 ps over 126,214 sinks, skew 52.2 ps, 21.4 ps in each partition; trunk 353.2
+       to 372.6 ps (19.4 ps); cfg_clk -1.1 ps from core_clk's mean; line clocks 218.5 to 234.1 ps
+   * - clock report, top, FF (route-7)
+     - fail
+     - cfg_clk's mean 320.0 ps, 34.1 ps ahead of core_clk's mean of 354.1 ps (limit 30 ps)
+   * - clock report, top, SS (route-5)
+     - fail
+     - 94 sinks past 560 ps, latest 566.0 ps; cfg_clk -33.0 ps at FF
+   * - flat timing, SS, functional (route-7)
+     - fail
+     - setup -410.8 ps at 39 endpoints, every one a scan input (a lockup into a partition's first SI); hold
+       +28.8 ps
+   * - flat timing, FF, functional (route-5)
+     - pass
+     - setup +19.8 ps, hold +10.7 ps
+   * - flat timing, shift mode, SS and FF (route-5)
+     - fail
+     - hold -519.0 ps at 1,501 endpoints (SS), -206.6 ps at 1,667 (FF); setup +3,268.8 ps
+   * - measures, partition
+     - fail
+     - utilization 54.7%, SLVT 3.9% of 53,396 cells, static drop VDD 0.689% (limit 0.5%), VSS 0.499%
+   * - measures, top (route-5)
+     - fail
+     - channels 8.64 to 10.37 um, SLVT 11.4% of 75,430 cells, static drop VDD 1.424%, VSS 2.947% (limit
+       2.0%)
+   * - fault targets
+     - pass
+     - each bad input failed for its own cause: a chain one bit short, 8 sinks with no clock edge, 95,016
+       drivers without parasitics, a feed point on no strap
+
+The functional setup misses are shift-only paths. In the flat netlist the top's exception on the partitions'
+scan inputs names a hierarchical pin, which is no endpoint there, so it is dropped and the paths are timed in one
+cycle. The shift-mode hold misses end on functional inputs between a partition's core and line registers, which
+scan_clk reaches some 695 ps apart at SS through the top's tree. With scan_en high nothing captures there, but a
+capture cycle on scan_clk across those two domains would miss hold. The static drop figures of the measures
+rest on an input activity of 0.2 (28.3 mW a partition, against 13.1 mW from the workload at sign-off), and are
+pessimistic for that reason; the top's VSS drop sits on the band's southmost rail, at y = 143.10 um.

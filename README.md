@@ -13,63 +13,83 @@ The specification, the interface, the design review and the integration notes ar
 
 ## Targets and measured results
 
-Figures that rest on the register file macro's typical-only timing model (every top-level figure) are
-estimates. Every figure names the run (see `runs/runs.rst` and `runs/routing.rst`) and the commit it came from.
-Slack is at the slow corner (SS) in the functional mode unless stated, with 5% OCV.
+Figures that rest on the register file macro's typical-only timing model (every top-level timing figure) are
+estimates. Every figure names its run (see `runs/runs.rst`, `runs/routing.rst` and `runs/signoff.rst`) and the
+commit it came from. Slack is at the slow corner (SS) in the functional mode unless stated, with 5% OCV. The
+project's own measurements (`make measure`, run measure-3) read route-2 of the partition and route-7 of the top,
+or route-5 where stated (route-7 keeps route-5's placement and tree).
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, partition | 888.9 ps | setup +35.1 ps (SS), routed, sign-off's checks one by one; +21.6 ps in the whole run signoff-2 | route-2, ac827ff; signoff-2, ba30398 |
-| hold, partition | 0 ps | +10.1 ps in both modes | route-2, ac827ff |
-| core clock, top | 888.9 ps | setup -15.7 ps at 15 endpoints by the flow's extraction; -63.6 ps at 1,236 fab_rx to frx endpoints by sign-off's slack check alone (estimate) | route-1, f75e9e8 |
-| hold, top | 0 ps | -42.7 ps (SS), -32.6 ps (FF) at 6 to 64 endpoints, flow's report, estimate | route-1, f75e9e8 |
-| port throughput (lowest port, either direction) | >= 104.7 Gb/s | 104.79 Gb/s, no chunk lost, no AIS (RTL) | bench check, 3e007c6 |
-| testbench runs | 12 of 12 | 12 pass, 23.3 s of simulation together in Verilator; 12 pass in the four-state simulator (make bench-sim, 83 s with its build) | bench check, 3e007c6; bench-sim, 6bdf876 |
-| mutants | 26 of 30, 14 of 20 control | top 28 of 30, 18 of 20; partition 29 of 30, 19 of 20 | mutants-2, 3e007c6 |
-| coverage | 90% lines and branches | partition 99.8% lines, 99.4% branches | signoff-1, ba30398 |
-| partition cells | about 22,000 | 42,003 synthesized at CHANNELS = 16, 51,952 placed and routed | signoff-1, ba30398 |
-| top's own cells | about 20,000 | 33,326 synthesized | synthesis, f75e9e8 |
-| partition utilization | 58% routed | 54.7% (die 164.16 x 138.24 um) | route-2, ac827ff |
-| channels between partitions | 12 um or less | 8.64 to 10.37 um (measured on the placed top) | measure, 51ff0b1 |
-| die outline | about 1.6:1 | 699.84 x 406.08 um, 1.72:1 (band raised to 112.32 um, as the band cut asks) | route-1, f75e9e8 |
-| core_clk insertion to every flop and macro | 460 to 560 ps | 478.2 to 537.5 ps (SS), trunk at the eight partition pins 341.6 to 341.7 ps | route-1, f75e9e8 |
-| core_clk skew | 100 ps block, 80 ps partition | 59.3 ps block (SS); 18.0 ps inside the partition | route-1, f75e9e8; signoff-1, ba30398 |
-| cfg_clk against core_clk's mean insertion | 30 ps | +7.6 ps (SS) | route-1, f75e9e8 |
-| partition tree | about 210 ps, skew 60 ps | 176.3 to 194.3 ps, skew 18.0 ps (SS) | signoff-1, ba30398 |
-| line_clk insertion and skew | < 590 ps, 80 ps | 206.8 to 218.3 ps, skew 11.6 ps inside the partition (SS) | signoff-1, ba30398 |
-| static IR drop | 0.5% partition, 2.0% top | partition 0.466% (sign-off), 0.399% VDD (own measure); top not measured on its routed layout | signoff-2, ba30398; measure, ba30398 |
-| SLVT share | 35% of cells or less | partition 5.2% (2,712 of 51,952) | measure, ba30398 |
-| layers | M1-M6 partition, M1-M7 top, power M8-M9 | set in the flow; partition routed on M2-M6 | route-1 |
-| DRC | 0 | partition 0 (sign-off deck); top not run yet | route-2, ac827ff |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks, both modes, every corner | signoff-4, 8cae379 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, ir, clocks, sdc and exceptions fail (below and in `signoff/pending`) | signoff-top-1, f735348 |
+| core clock, partition | 888.9 ps | setup +35.1 ps | signoff-4, 8cae379 |
+| hold, partition | 0 ps | +10.1 ps (FF), both modes | signoff-4, 8cae379 |
+| core clock, top | 888.9 ps | setup +4.4 ps (estimate) | signoff-top-1, f735348 |
+| hold, top | 0 ps | +15.4 ps (FF), both modes (estimate) | signoff-top-1, f735348 |
+| port throughput (lowest port, either direction) | >= 104.7 Gb/s | 104.79 Gb/s, no chunk lost, no AIS | signoff-top-1, f735348 |
+| testbench runs | 12 of 12 | every run passes in RTL and on both netlists of each level (bench items 17 of 17 and 25 of 25, gate-level 24 of 24 at each level) | signoff-4; signoff-top-1 |
+| mutants | 26 of 30, 14 of 20 control | partition 100% (30 of 30) with its own bench, 96.7% by the top's bench alone, 90.0% of control; top 90.0%, 90.0% of control | signoff-4, signoff-top-1 |
+| coverage | 90% lines and branches | partition 99.8% lines, 99.4% branches; top 99.4% lines, 98.6% branches | signoff-4, signoff-top-1 |
+| partition cells | about 22,000 | 41,727 synthesized at CHANNELS = 16, 53,396 placed and routed | signoff-4, 8cae379 |
+| top's own cells | about 20,000 | 33,278 synthesized, 75,428 placed (367,018 with the partitions) | signoff-top-1, f735348 |
+| partition utilization | 58% routed | 54.7% (die 164.16 x 138.24 um) | signoff-4; measure-3, e9207da |
+| channels between partitions | 12 um or less | 8.64 to 10.37 um (route-5) | measure-3, e9207da |
+| die outline | about 1.6:1 | 699.84 x 397.44 um, 1.76:1 | route-7, 1085688 |
+| core_clk insertion to every flop and macro | 460 to 560 ps | 507.6 to 559.8 ps (SS) over 126,214 sinks (route-7); route-5 had 94 sinks up to 566.0 ps | measure-3, e9207da |
+| trunk arrival at the eight partition clock pins | 25 ps | 353.2 to 372.6 ps, 19.4 ps (SS, route-7) | measure-3, e9207da |
+| core_clk skew | 100 ps block, 80 ps partition | 52.2 ps block, 21.4 ps within each partition (SS, route-7) | measure-3, e9207da |
+| cfg_clk against core_clk's mean insertion | 30 ps | -1.1 ps (SS); -34.1 ps (FF), a miss (route-7) | measure-3, e9207da |
+| partition tree | 210 ps, skew 60 ps | 171.8 to 193.2 ps, skew 21.4 ps (SS) | measure-3, e9207da |
+| line_clk insertion and skew | < 590 ps, 80 ps | 218.5 to 234.1 ps, skew 15.3 ps or less (SS, route-7) | measure-3, e9207da |
+| static IR drop | 0.5% partition, 2.0% top | partition 0.476% at sign-off's workload; 0.689% VDD at the measure's activity of 0.2 (miss). Top VSS 6.41% (miss), VDD 1.56% at sign-off; 2.947% VSS by the measure (route-5, miss) | signoff-4; signoff-top-1; measure-3, e9207da |
+| SLVT share | 35% of cells or less | partition 3.9% (2,087 of 53,396), top 11.4% (8,629 of 75,430, route-5) | measure-3, e9207da |
+| layers | M1-M6 partition, M1-M7 top, power M8-M9 | partition routed on M2-M6, top signals on M2-M7, straps on M8-M9 | signoff-4, route-7 |
+| DRC | 0 | partition 0 (48 windows of the deck); top 0 (560 windows) | signoff-4; signoff-top-1 |
 
 ## State
 
-Not signed off. Both levels are synthesized, placed, clock-tree built, routed and streamed to GDS. The partition
-has had a whole sign-off run; the top has not finished one.
+The RTL is frozen at commit ac827ff (`runs/freeze.rst`): from there on, a change to the RTL needs a reason from a
+sign-off report, the design review or a failing test, and the landing check runs the coverage of both levels.
 
-Closed: the specification, interface and design review, with the protocol models' findings M-1 to M-5 fixed in
-the RTL and tested (the link restart rules in the partition, a write queue per port and bank at the top, so that
-the wait at a bank is at most 6 cycles and G3 = 3, G = 4, D from 4 to 31); the bench with twelve runs; mutants above
-both bars at both levels; coverage; routing and GDS of both levels; the partition's views from its routed layout;
-the project's own measurements (scan shift through every chain, clock report, flat timing, utilization,
-channels, SLVT share, IR drop) and the four-state control-output run.
+Both levels are synthesized, placed, clock-tree built, routed and streamed to GDS. The partition passed a whole
+sign-off run in both modes (signoff-4, SIGNOFF PASS). The top's whole run (signoff-top-1, on route-7) passed 25
+checks, timing in both modes among them, and failed four: the static drop on VSS, the clock slew at four pins, one
+port budget in shift mode and one exception that matches no path. The top is not signed off.
 
-Open, each listed in `signoff/pending` with its figure or reason:
+Open, each listed in `signoff/pending` with its figure:
 
-- the partition's gate-level simulation. The first whole run stopped at time 0 on every run, because the bench
-  judged outputs before the first reset had acted from a random start; the bench now waits for it. The final
-  netlist's build did not end within its time-out.
-- setup and hold misses at the top (sign-off -63.6 ps setup at the fabric inputs, -10.0 ps hold) that a budget
-  change at the partition's fabric pins and an ECO round have to close. The partition's second whole run passed
-  slack, power (13.39 mW) and IR (0.466%).
-- the top's whole sign-off run, which had not ended at this commit.
-- the RTL is not frozen yet: the connection table's reset value was fixed after the layouts above (commit
-  ac827ff), and a random start of the simulator still shows FRAMER_ERRORS counting at start-up, which is being
-  traced.
+- the top's VSS drop, 6.41% against 2.0%, on the band's southmost cell row;
+- the clock slew at four pins of one gated write-queue branch, 63.8 ps against 60 ps at the typical corner;
+- the framer outputs' shift-mode budget, written against scan_clk's edge rather than the mean arrival;
+- the hold false paths between different line clocks, which match no path;
+- cfg_clk 34.1 ps ahead of core_clk's mean at the fast corner (project's clock report);
+- the flat timing's misses, on scan-only paths in the functional mode and on functional inputs in shift mode,
+  which the timing views of the partition do not show (project's flat timing);
+- the static drop by the project's own measure, at an input activity of 0.2.
 
-The partition is 1.9 times the planned 22,000 cells even at the smallest channel count. Its storage (the ingress
-answer buffer of 16 chunks, the egress FIFO of 8 chunks and the tables) is sized in the specification and was not
-cut, so the outline and die are larger than the plan's.
+Known weaknesses, found in these runs and not yet mended:
+
+- The partition's flow extracts without via resistance, so its timing views are slightly optimistic against
+  sign-off's extraction (the top's flow sets the platform's via resistances before it extracts).
+- The lockups behind the partitions' line clock chains (5 to 7) hang on the top's core tree. In shift mode that
+  tree reaches them well after the partitions' own scan clock, so each needs some 20 delay cells for hold, and
+  the functional-mode bound on that scan-only crossing is two core periods.
+- The partition is 2.4 times the planned 22,000 cells even at the smallest channel count. Its storage (the
+  ingress answer buffer of 16 chunks, the egress FIFO of 8 chunks and the tables) is sized in the specification
+  and was not cut, so the outline and die are larger than the plan's. The routed partition keeps its 54.7%
+  outline; 58% would narrow it to 155.52 um.
+- The band's registers behind the 629 synthesized clock gates leave routing with a tail that the tree builder's
+  estimate does not show; the ECO stage speeds the latest gates, and the window's end keeps 0.2 ps of margin.
+- In shift mode the scan clock reaches a partition's line registers about 695 ps after its core registers (SS),
+  through the top's tree. Shifting is unaffected, but a capture cycle on scan_clk between a partition's core and
+  line registers would miss hold, so such captures must be masked.
+- The partition's clock tree (171.8 to 193.2 ps) is judged against the plan's 210 ps share as an upper bound; a
+  shorter tree is taken up by the top's trunk and pads.
+- `make signoff` has not been run end to end from a clean checkout. Its parts were run one by one on this
+  machine: both layouts from synthesis, each level's whole sign-off run and the project's measurements.
+- The top's constraints source the sign-off command's own SDC helper (`/opt/signoff/sdc.tcl`), so the hand-off
+  SDC needs that file beside it.
 
 ## Tools
 
