@@ -11,6 +11,31 @@ read_design
 # registers' mean arrival, which the constraints measure as they are read
 set ::clock_tree_built [measure_env MEASURE_TREE 0]
 set sdc [measure_file [measure_env MEASURE_SDC required]]
+
+# An exception that ends on a partition pin holds where the partition is a timing view. In the flat netlist that pin
+# is hierarchical and no endpoint, so the exception runs through it instead, to the registers behind it.
+set through_pins 0
+proc hierarchical_pins {objects} {
+  set found 0
+  foreach object $objects {
+    if {[catch {get_property $object is_hierarchical} hierarchical] || !$hierarchical} {
+      return 0
+    }
+    incr found
+  }
+  return $found
+}
+foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path} {
+  rename $command sdc_$command
+  proc $command {args} "
+    set index \[lsearch -exact \$args -to\]
+    if {\$index >= 0 && \[set count \[hierarchical_pins \[lindex \$args \[expr {\$index + 1}\]\]\]\]} {
+      lset args \$index -through
+      incr ::through_pins \$count
+    }
+    sdc_$command {*}\$args
+  "
+}
 sta::redirect_string_begin
 set status [catch {read_sdc $sdc} message]
 set sdc_text [sta::redirect_string_end]
@@ -18,13 +43,13 @@ puts -nonewline $sdc_text
 if {$status} {
   measure_fail "$sdc does not read: $message"
 }
-
-# An exception that ends on a partition pin holds where the partition is a timing view, but in the flat netlist that
-# pin is no endpoint and the exception is dropped. Such paths are timed here as the netlist stands.
+if {$through_pins} {
+  puts "flat_timing: $through_pins hierarchical pins named by exceptions' -to in [file tail $sdc] are taken as -through"
+}
 set dropped [lsort -unique [regexp -all -inline {'[^']+' is not a valid endpoint} $sdc_text]]
 if {[llength $dropped]} {
   set names [lmap entry $dropped {lindex [split $entry '] 1}]
-  puts "flat_timing: note [llength $names] pins named as exception endpoints in [file tail $sdc] are no endpoints in the flat netlist, and those exceptions are not applied (first: [lrange $names 0 3])"
+  measure_fail "[llength $names] pins named as exception endpoints in [file tail $sdc] are no endpoints, and those exceptions are dropped (first: [lrange $names 0 3])"
 }
 if {$::clock_tree_built} {
   propagate_clocks

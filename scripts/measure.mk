@@ -6,6 +6,8 @@ MEASURE_THREADS ?= 4
 PYTHON ?= python3
 OPENROAD ?= openroad
 STA ?= sta
+# the timer of the flat run; any with OpenSTA's commands serves
+FLAT_STA ?= $(STA)
 VERILATOR ?= verilator
 
 # the stage each script reads; the clock report, flat timing and IR drop are meant for the final stage
@@ -128,7 +130,7 @@ flat-timing: $(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MODES)
 
 flat_timing = $(measure_env) $(sar_design) MEASURE_CORNER=$(1) MEASURE_MODE=$(2) MEASURE_SDC=$(MEASURE_SAR_SDC_$(2)) \
 	MEASURE_VIEWS=$(if $(filter 1,$(MEASURE_TREE)),$(MEASURE_PORT_DIR)/lupine_port_$(1).lib) $(3) \
-	$(STA) -no_init -exit -threads $(MEASURE_THREADS) scripts/flat_timing.tcl
+	$(FLAT_STA) -no_init -exit -threads $(MEASURE_THREADS) scripts/flat_timing.tcl
 
 flat-timing-%:
 	mkdir -p $(MEASURE)/flat
