@@ -84,16 +84,10 @@ set_output_delay {*}$core -max 445 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # Nothing reads a partition's chain input while scan_en is 0, and shift mode times it whole. Chains 5 to 7 run
-# through the partitions' line clock registers, so their inputs meet the core clock and the line clock of the
-# partition before. One core period bounds every chain input, and hold is checked only within one clock.
+# through the partitions' line clock registers. A lockup on the core clock stands between every two partitions of a
+# chain, so every path into a chain input starts on the core clock, and those into line clock registers are the
+# crossings bounded below. One core period bounds every chain input.
 set_max_delay 888.9 -ignore_clock_latency -to [get_pins {u_port*/scan_in[*]}]
-foreach from {0 1 2 3 4 5 6 7} {
-  foreach to {0 1 2 3 4 5 6 7} {
-    if {$from != $to} {
-      set_false_path -hold -from [get_clocks line_clk$from] -to [get_clocks line_clk$to]
-    }
-  }
-}
 
 # A scan output shows the last register of its chain, which runs from the far partition across the band to this
 # edge. Nothing samples it while scan_en holds the chains in functional mode, so only its hold is checked here, and
