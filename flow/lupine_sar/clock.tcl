@@ -507,21 +507,52 @@ proc clock_groups {} {
 # how far each group of registers stands from where its pad should put it, in ps at the slow corner: the
 # partitions' registers to the middle of the window by the root's pad, which moves every core register alike, the
 # band's and the ungated against the partitions, the macros a little ahead of them, which leaves hold room at their
-# inputs, and the configuration registers level with the top's core registers
+# inputs, and the configuration registers as far after the partitions at the slow corner as they run ahead of
+# them at the fast one (configuration_shift)
 proc pad_shifts {groups} {
   set partition_mean [mean [dict values [partition_insertions slow]]]
   set root_shift [expr {max($::insertion_target - $partition_mean, -[pad_delay clock_pad_root])}]
   set shifts [dict create clock_pad_root $root_shift]
   dict for {group sinks} $groups {
     set arrival [expr {$group == "macros" ? [mean [arrivals $sinks slow]] : [mean_arrival $sinks slow]}]
-    set target [expr {$partition_mean + ($group == "macros" ? -$::macro_lead : $::register_lag)}]
     if {$group == "configuration"} {
-      set target [expr {$target + $root_shift}]
+      dict set shifts clock_pad_$group [expr {[configuration_shift $sinks $partition_mean] + $root_shift}]
+      continue
     }
+    set target [expr {$partition_mean + ($group == "macros" ? -$::macro_lead : $::register_lag)}]
     dict set shifts clock_pad_$group [expr {$target - $arrival}]
   }
   puts "clock: partitions at [format %.1f $partition_mean] ps, pads short by $shifts"
   return $shifts
+}
+
+# The configuration tree is mostly cells and the core tree's trunk mostly wire, so at the fast corner cfg_clk runs
+# further ahead of core_clk's mean than at the slow one (route-7: level at SS, 34 ps ahead at FF). Its pad is set so
+# that the two offsets from the partitions' mean, which is most of core_clk's registers, are equal and opposite:
+# a pad's delay at the fast corner is its delay at the slow one times the cells' ratio.
+proc configuration_shift {sinks partition_mean} {
+  set slow_offset [expr {[mean_arrival $sinks slow] - $partition_mean}]
+  set fast_offset [expr {[mean_arrival $sinks fast] - [mean [dict values [partition_insertions fast]]]}]
+  set ratio [pad_corner_ratio]
+  set shift [expr {-($slow_offset + $fast_offset) / (1.0 + $ratio)}]
+  puts [format "clock: cfg_clk %+.1f ps from the partitions at the slow corner, %+.1f at the fast, pad ratio %.3f, shift %+.1f" \
+    $slow_offset $fast_offset $ratio $shift]
+  return $shift
+}
+
+# the pads' delay at the fast corner against the slow one, over every pad cell
+proc pad_corner_ratio {} {
+  set slow 0.0
+  set fast 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_pad_* [$inst getName]]} {
+      set input [sta_pin [$inst findITerm A]]
+      set output [sta_pin [$inst findITerm Y]]
+      set slow [expr {$slow + [clock_arrival $output slow] - [clock_arrival $input slow]}]
+      set fast [expr {$fast + [clock_arrival $output fast] - [clock_arrival $input fast]}]
+    }
+  }
+  return [expr {$slow > 0 ? $fast / $slow : 0.6}]
 }
 
 proc pad_masters {name} {
@@ -530,6 +561,26 @@ proc pad_masters {name} {
     lappend masters [[$inst getMaster] getName]
   }
   return $masters
+}
+
+# one round of the pads on the parasitics at hand: each pad that misses by more than half a short cell gets the
+# cells for its measured delay and shift
+proc adjust_clock_pads {} {
+  calibrate_pads
+  set shifts [pad_shifts [clock_groups]]
+  set pads [clock_pads]
+  set changed 0
+  dict for {name shift} $shifts {
+    if {abs($shift) > $::pad_short_delay / 2} {
+      lassign [dict get $pads $name] from to x y
+      pad_chain $name $from $to [pad_cells [expr {[pad_delay $name] + $shift}]] $x $y
+      incr changed
+    }
+  }
+  puts "clock: $changed pads changed"
+  if {$changed} {
+    detailed_placement
+  }
 }
 
 # A pad's new length counts from its measured delay, and its cells' delays are measured too. A pad also loads what
@@ -562,6 +613,194 @@ proc balance_clock_pads {rounds refresh} {
       lassign [dict get $pads $name] from to x y
       pad_chain $name $from $to $masters $x $y
     }
+    detailed_placement
+    uplevel #0 $refresh
+  }
+}
+
+# the largest slew, in ps, at a pin in a corner's functional scene
+proc pin_slew {pin corner} {
+  sta::redirect_string_begin
+  report_slews -scene func_$corner $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+    error "clock: no slew at [get_full_name $pin]"
+  }
+  return [expr {max($rise, $fall)}]
+}
+
+# Clock pins of registers, gates and macros over the limit, in ps at the corner, move to a copy of their net's
+# driver beside them, fed from the driver's own input, so that they stay at the tree's level; behind a gate or a root
+# they move behind a new buffer instead. The number of cells added is returned.
+proc buffer_slow_clock_pins {limit corner buffer} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set worst 0.0
+  set pins 0
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] != "CLOCK"} {
+      continue
+    }
+    set slow {}
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      if {!([is_register $inst] || [is_clock_gate $inst] || [[$inst getMaster] getName] == "fakeregfile_128x64")} {
+        continue
+      }
+      incr pins
+      set slew [pin_slew [sta_pin $iterm] $corner]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $limit} {
+        lappend slow $iterm
+      }
+    }
+    if {![llength $slow]} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach iterm $slow {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $micron / [llength $slow]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $micron / [llength $slow]}]
+    }
+    set name clock_slew_[incr added]
+    set driver [net_driver $net]
+    set driver_inst [expr {$driver == "" ? "NULL" : [$driver getInst]}]
+    if {$driver_inst != "NULL" && [regexp {^BUF} [[$driver_inst getMaster] getName]]} {
+      set copy [odb::dbInst_create $block [$driver_inst getMaster] $name]
+      $copy setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect [[$driver_inst findITerm A] getNet]
+      set new_net [odb::dbNet_create $block ${name}_out]
+      $new_net setSigType CLOCK
+      [$copy findITerm Y] connect $new_net
+      foreach iterm $slow {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      set how "a copy of [$driver_inst getName]"
+    } else {
+      insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins [lmap iterm $slow {sta_pin $iterm}] \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_out
+      # the tool may number the names that it is given: the new net is the one that the moved pins now hang on
+      set new_net [[lindex $slow 0] getNet]
+      if {$new_net == $net} {
+        error "clock: no buffer was inserted on [$net getName]"
+      }
+      $new_net setSigType CLOCK
+      set how "a new $buffer"
+    }
+    puts [format "clock: %d pins of %s over %.1f ps at %s moved to %s at (%.1f, %.1f)" [llength $slow] \
+      [$net getName] $limit $corner $how $x $y]
+  }
+  puts [format "clock: %d clock pins, worst slew %.1f ps at %s; %d cells added" $pins $worst $corner $added]
+  return $added
+}
+
+# The rising clock at a pin in a mode's scene at a corner, midway between its early and late arrival.
+proc mode_arrival {pin mode corner} {
+  sta::redirect_string_begin
+  report_arrival -scene ${mode}_$corner -digits 3 $pin
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*\(\S+ \^\) r\s+([-0-9.]+):([-0-9.]+)} $line -> early late]} {
+      return [expr {($early + $late) / 2}]
+    }
+  }
+  error "clock: no rising arrival at [get_full_name $pin] in $mode at $corner"
+}
+
+# In shift mode each partition muxes its scan_clk pin into its line clock root, and its core_clk pin carries the
+# scan clock down the core trunk. Left to repair as a data net, the scan_clk pins were reached through 16 buffers at
+# 985 ps (SS), and the line registers 690 ps after the core registers, which failed hold by 516 ps on every path
+# between them in a capture cycle (flat timing). A trunk of its own runs beside the core trunk, from the scan_clk
+# port's buffer to a buffer beside each partition's scan_clk pin, so that it follows the core trunk at every corner.
+proc build_scan_trunk {partitions width centre_y} {
+  set block [ord::get_db_block]
+  set micron [micron]
+  set port_net [[$block findBTerm scan_clk] getNet]
+  set loads [net_loads $port_net]
+  set source $port_net
+  if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set source [output_net [[lindex $loads 0] getInst]]
+  }
+  # the scan_clk pins leave their nets, and the buffers that then drive nothing go
+  set old_nets {}
+  foreach partition $partitions {
+    set pin [$partition findITerm scan_clk]
+    lappend old_nets [$pin getNet]
+    $pin disconnect
+  }
+  set removed 0
+  foreach net [lsort -unique $old_nets] {
+    while {$net != $source && $net != $port_net && ![llength [net_loads $net]]} {
+      set driver [net_driver $net]
+      if {$driver == "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set inst [$driver getInst]
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set net $input
+    }
+  }
+  puts "clock: $removed buffers removed from the scan clock's old net"
+
+  set y [expr {$centre_y + 2.16}]
+  set centre_x [expr {$width / 2}]
+  set net [trunk_buffer scan_trunk_root 3.0 $y $source]
+  foreach eighth {1 2 3} {
+    set net [trunk_buffer scan_trunk_$eighth [free_x [expr {$eighth * $width / 8}] $y] $y $net]
+  }
+  set centre [trunk_buffer scan_centre $centre_x $y $net]
+  set taps {}
+  foreach side {west east} sign {-1 1} {
+    set net [trunk_buffer scan_h1_$side [expr {$centre_x + $sign * $width / 8}] $y $centre]
+    set net [trunk_buffer scan_h2_$side [expr {$centre_x + $sign * $width / 4}] $y $net]
+    foreach eighth [expr {$sign < 0 ? {1 3} : {5 7}}] {
+      dict set taps $eighth [trunk_buffer scan_tap_$eighth [expr {$eighth * $width / 8}] [expr {$y + 1.08}] $net]
+    }
+  }
+  # a buffer beside each scan_clk pin, where the core_clk pin has its gate
+  foreach partition $partitions {
+    set pin [$partition findITerm scan_clk]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    set gate_y [expr {double([lindex [[[net_driver [[$partition findITerm core_clk] getNet]] getInst] getLocation] 1]) / $micron}]
+    set tap [dict get $taps [expr {2 * int($x / ($width / 4)) + 1}]]
+    set net [trunk_buffer scan_port_[$partition getName] $x $gate_y $tap]
+    $pin connect $net
+  }
+}
+
+# The scan trunk's pad, between the port's buffer and the trunk's root, puts the partitions' scan_clk pins at the
+# mean arrival of their core_clk pins in shift mode at the slow corner, in rounds as the other pads.
+proc balance_scan_pad {rounds refresh} {
+  set block [ord::get_db_block]
+  set root [$block findInst scan_trunk_root]
+  set partitions [instances_of lupine_port]
+  for {set round 0} {$round <= $rounds} {incr round} {
+    set gap 0.0
+    foreach partition $partitions {
+      set gap [expr {$gap + [mode_arrival [sta_pin [$partition findITerm core_clk]] shift slow] - \
+        [mode_arrival [sta_pin [$partition findITerm scan_clk]] shift slow]}]
+    }
+    set gap [expr {$gap / [llength $partitions]}]
+    set first [$block findInst scan_pad_0]
+    set from [expr {$first == "NULL" ? [[$root findITerm A] getNet] : [[$first findITerm A] getNet]}]
+    set delay [expr {[mode_arrival [sta_pin [$root findITerm A]] shift slow] - \
+      [mode_arrival [sta_pin [net_driver $from]] shift slow]}]
+    puts [format "clock: scan_clk pins %+.1f ps from the core_clk pins in shift mode (SS), pad %.1f ps" [expr {-$gap}] $delay]
+    if {$round == $rounds || abs($gap) <= $::pad_short_delay / 2} {
+      break
+    }
+    lassign [$root getLocation] x y
+    pad_chain scan_pad $from [$root findITerm A] [pad_cells [expr {$delay + $gap}]] \
+      [expr {double($x) / [micron] - 1.0}] [expr {double($y) / [micron]}]
     detailed_placement
     uplevel #0 $refresh
   }

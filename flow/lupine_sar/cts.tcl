@@ -179,9 +179,11 @@ foreach gate $bank_gates {
 }
 [$macro_head findITerm A] connect $gated
 
+build_scan_trunk $partitions $width $centre_y
+
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_(trunk|centre|h1|h2|tap)} [$inst getName]]} {
+  if {[regexp {^(clock|scan)_(trunk|centre|h1|h2|tap)} [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }
@@ -205,16 +207,18 @@ apply_constraints
 estimate_parasitics -placement
 
 balance_clock_pads 5 {estimate_parasitics -placement}
+balance_scan_pad 4 {estimate_parasitics -placement}
 
 # repair and placement leave the trunk, the pads and the gates as they stand
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(trunk|centre|h1|h2|tap|pad|ungated_[0-9]+$|band$|macros$|configuration$)} [$inst getName]] ||
+      [regexp {^scan_(trunk|centre|h1|h2|tap|port|pad)} [$inst getName]] ||
       [is_clock_gate $inst] && ([dict exists $port_gates $inst] || $inst == $band_gate || $inst in $bank_gates)} {
     $inst setDoNotTouch 1
   }
 }
 foreach net [$block getNets] {
-  if {[regexp {^clock_(trunk|centre|h1|h2|tap|pad)} [$net getName]]} {
+  if {[regexp {^(clock|scan)_(trunk|centre|h1|h2|tap|pad|port)} [$net getName]]} {
     $net setDoNotTouch 1
   }
 }

@@ -37,11 +37,22 @@ foreach gate $late_gates {
 puts "eco: [llength $late_gates] late clock gates swapped"
 detailed_placement
 
-balance_clock_pads 3 {}
-lock_unchanged $state PLACED
-route_touched_nets $state
-extract_wires $::env(RESULTS_DIR)/8_eco_balanced.spef
-refresh_port_budgets
+# A pad's new cells have no wires until they are routed, so their delay reads short: in rounds without new
+# parasitics the configuration pad stopped 16 ps short of its target (route-12, first ECO). Each pass here changes
+# the pads once and routes and extracts them before the next pass reads them.
+foreach pass {1 2 3} {
+  adjust_clock_pads
+  lock_unchanged $state PLACED
+  route_touched_nets $state
+  extract_wires $::env(RESULTS_DIR)/8_eco_balanced.spef
+  refresh_port_budgets
+  if {$pass < 3} {
+    remove_fillers
+    set state [layout_state]
+    global_route -start_incremental
+    lock_unchanged $state LOCKED
+  }
+}
 report_clock_regions $::env(REPORTS_DIR)/8_eco.clock
 
 # Repairs resize and add cells between the fixed ones; only the nets they touch lose their wires, and the trunk,
@@ -65,6 +76,23 @@ fill_rows
 check_placement -verbose
 route_touched_nets $state
 check_antennas -report_file $::env(REPORTS_DIR)/8_eco.antenna
+
+# Sign-off holds every clock pin to 60 ps of slew at the typical corner. Where a router's detour left a leaf net's far
+# registers over 54 ps (63.8 ps at sign-off on route-7, behind a 70 um detour), a copy of the net's driver beside
+# them takes them over at the same level of the tree (a buffer in series put 84 ps of skew on a hold path).
+extract_wires $::env(RESULTS_DIR)/8_eco_repaired.spef
+refresh_port_budgets
+set state [layout_state]
+if {[buffer_slow_clock_pins 54.0 typical BUFx6f_ASAP7_75t_SL]} {
+  remove_fillers
+  global_route -start_incremental
+  lock_unchanged $state LOCKED
+  detailed_placement
+  lock_unchanged $state PLACED
+  fill_rows
+  check_placement -verbose
+  route_touched_nets $state
+}
 
 global_connect
 check_supplies

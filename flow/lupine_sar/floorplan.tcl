@@ -132,29 +132,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 set edge_rows [expr {round(0.54 * $micron)}]
 set die_top [expr {round($die_height * $micron)}]
 set die_right [expr {round($die_width * $micron)}]
-set edge_blockages 0
-foreach {low high} [list 0 $edge_rows [expr {$die_top - $edge_rows}] $die_top] {
-  set taken {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$inst isPlaced] && [$box yMin] < $high && [$box yMax] > $low} {
-      lappend taken [list [$box xMin] [$box xMax]]
-    }
-  }
-  set x 0
-  foreach span [lsort -integer -index 0 $taken] {
-    lassign $span taken_low taken_high
-    if {$taken_low > $x} {
-      odb::dbBlockage_create $block $x $low $taken_low $high
-      incr edge_blockages
-    }
-    set x [expr {max($x, $taken_high)}]
-  }
-  if {$x < $die_right} {
-    odb::dbBlockage_create $block $x $low $die_right $high
-    incr edge_blockages
-  }
-}
+set edge_blockages [expr {[block_row_gaps 0 $die_right 0 $edge_rows] + \
+  [block_row_gaps 0 $die_right [expr {$die_top - $edge_rows}] $die_top]}]
 puts "floorplan: $edge_blockages blockages on the edge rows"
 
 save_stage 1_floorplan

@@ -96,3 +96,106 @@ proc buffer_remaining_inputs {cell clock_cell {suffix ""}} {
   }
   puts "ports: $count more inputs buffered"
 }
+
+# Rows whose rail no strap reaches take no cells. pdngen ends the M5 straps at the partitions' halos, and the band's
+# southmost row kept its VSS rail half a row below them: fed only from the channels, it dropped 6.4% (44.9 mV) at
+# sign-off along the whole band. A rail counts as fed where at least half as many straps of its net cross it as
+# cross the best-fed rail of that net in rows of the same span; other rows get placement blockages between the taps
+# and end caps that stand in them.
+proc block_unfed_rows {rail_layer strap_layer} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set rail [$tech findLayer $rail_layer]
+  set strap [$tech findLayer $strap_layer]
+  set rails {}
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        if {[$box getTechLayer] == $rail} {
+          dict lappend rails [expr {([$box yMin] + [$box yMax]) / 2}] \
+            [list [$net getName] [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        } elseif {[$box getTechLayer] == $strap} {
+          dict lappend straps [$net getName] [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  # straps of each rail's net that cross it within the row's span
+  set fed {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach y [list [$box yMin] [$box yMax]] {
+      foreach entry [expr {[dict exists $rails $y] ? [dict get $rails $y] : {}}] {
+        lassign $entry net x0 x1 y0 y1
+        if {$y0 > $y || $y1 < $y || $x1 < [$box xMax] || $x0 > [$box xMin]} {
+          continue
+        }
+        set count 0
+        foreach shape [expr {[dict exists $straps $net] ? [dict get $straps $net] : {}}] {
+          lassign $shape sx0 sx1 sy0 sy1
+          if {$sx0 >= [$box xMin] && $sx1 <= [$box xMax] && $sy0 <= $y0 && $sy1 >= $y1} {
+            incr count
+          }
+        }
+        lappend fed [list $row $net $y $count [list [$box xMin] [$box xMax]]]
+      }
+    }
+  }
+  set best {}
+  foreach entry $fed {
+    lassign $entry row net y count span
+    set key [list $net $span]
+    if {![dict exists $best $key] || [dict get $best $key] < $count} {
+      dict set best $key $count
+    }
+  }
+  set blocked {}
+  foreach entry $fed {
+    lassign $entry row net y count span
+    if {$count < [dict get $best [list $net $span]] / 2.0 && $row ni $blocked} {
+      lappend blocked $row
+      set box [$row getBBox]
+      block_row_gaps [$box xMin] [$box xMax] [$box yMin] [$box yMax]
+      set micron [$block getDbUnitsPerMicron]
+      puts [format "grid: row %s at y = %.3f um blocked, its %s rail at %.3f um crossed by %d straps of %d" \
+        [$row getName] [expr {double([$box yMin]) / $micron}] $net [expr {double($y) / $micron}] $count \
+        [dict get $best [list $net $span]]]
+    }
+  }
+  puts "grid: [llength $blocked] rows blocked whose rails no strap reaches"
+  return [llength $blocked]
+}
+
+# placement blockages over the gaps between the placed cells in a strip of rows
+proc block_row_gaps {left right low high} {
+  set block [ord::get_db_block]
+  set taken {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isPlaced] && [$box yMin] < $high && [$box yMax] > $low && [$box xMin] < $right && [$box xMax] > $left} {
+      lappend taken [list [$box xMin] [$box xMax]]
+    }
+  }
+  set x $left
+  set count 0
+  foreach span [lsort -integer -index 0 $taken] {
+    lassign $span taken_low taken_high
+    if {$taken_low > $x} {
+      odb::dbBlockage_create $block $x $low $taken_low $high
+      incr count
+    }
+    set x [expr {max($x, $taken_high)}]
+  }
+  if {$x < $right} {
+    odb::dbBlockage_create $block $x $low $right $high
+    incr count
+  }
+  return $count
+}

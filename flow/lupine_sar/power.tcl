@@ -34,6 +34,8 @@ add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 pdngen
 
+block_unfed_rows M1 M5
+
 # the port pins at the north and south edges stand on M5 tracks, some of which the straps take
 clear_pins_of_straps M5 0.072
 
