@@ -563,26 +563,6 @@ proc pad_masters {name} {
   return $masters
 }
 
-# one round of the pads on the parasitics at hand: each pad that misses by more than half a short cell gets the
-# cells for its measured delay and shift
-proc adjust_clock_pads {} {
-  calibrate_pads
-  set shifts [pad_shifts [clock_groups]]
-  set pads [clock_pads]
-  set changed 0
-  dict for {name shift} $shifts {
-    if {abs($shift) > $::pad_short_delay / 2} {
-      lassign [dict get $pads $name] from to x y
-      pad_chain $name $from $to [pad_cells [expr {[pad_delay $name] + $shift}]] $x $y
-      incr changed
-    }
-  }
-  puts "clock: $changed pads changed"
-  if {$changed} {
-    detailed_placement
-  }
-}
-
 # A pad's new length counts from its measured delay, and its cells' delays are measured too. A pad also loads what
 # drives it and cells of one kind differ along a chain, so this goes in rounds, each ending with the given step that
 # brings the parasitics up to date, and each pad ends with the cells that came nearest.

@@ -179,7 +179,11 @@ foreach gate $bank_gates {
 }
 [$macro_head findITerm A] connect $gated
 
-build_scan_trunk $partitions $width $centre_y
+# the scan clock's own trunk to the partitions' scan_clk pins (build_scan_trunk), where the flow is asked for it
+set scan_trunk [expr {[info exists ::env(SCAN_TRUNK)] && $::env(SCAN_TRUNK) == 1}]
+if {$scan_trunk} {
+  build_scan_trunk $partitions $width $centre_y
+}
 
 detailed_placement
 foreach inst [$block getInsts] {
@@ -207,7 +211,9 @@ apply_constraints
 estimate_parasitics -placement
 
 balance_clock_pads 5 {estimate_parasitics -placement}
-balance_scan_pad 4 {estimate_parasitics -placement}
+if {$scan_trunk} {
+  balance_scan_pad 4 {estimate_parasitics -placement}
+}
 
 # repair and placement leave the trunk, the pads and the gates as they stand
 foreach inst [$block getInsts] {

@@ -37,22 +37,11 @@ foreach gate $late_gates {
 puts "eco: [llength $late_gates] late clock gates swapped"
 detailed_placement
 
-# A pad's new cells have no wires until they are routed, so their delay reads short: in rounds without new
-# parasitics the configuration pad stopped 16 ps short of its target (route-12, first ECO). Each pass here changes
-# the pads once and routes and extracts them before the next pass reads them.
-foreach pass {1 2 3} {
-  adjust_clock_pads
-  lock_unchanged $state PLACED
-  route_touched_nets $state
-  extract_wires $::env(RESULTS_DIR)/8_eco_balanced.spef
-  refresh_port_budgets
-  if {$pass < 3} {
-    remove_fillers
-    set state [layout_state]
-    global_route -start_incremental
-    lock_unchanged $state LOCKED
-  }
-}
+balance_clock_pads 3 {}
+lock_unchanged $state PLACED
+route_touched_nets $state
+extract_wires $::env(RESULTS_DIR)/8_eco_balanced.spef
+refresh_port_budgets
 report_clock_regions $::env(REPORTS_DIR)/8_eco.clock
 
 # Repairs resize and add cells between the fixed ones; only the nets they touch lose their wires, and the trunk,
