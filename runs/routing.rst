@@ -258,3 +258,42 @@ route-9, a trial not kept, left the tree stage as in route-7 and asked the ECO s
 rounds, timed without new parasitics for the added cells, ended 17.2 ps short of that, with cfg_clk 28.4 ps ahead
 of the top's core registers at FF (flow's report), little better than route-7. route-7 stays the top's layout,
 and the offset at the fast corner stays listed.
+
+route-10 (flow of commit d5e31a9 with the configuration rule and the scan trunk of that commit not yet in it)
+answers three of signoff-top-1's misses in the flow: the power stage blocks every row whose rail no M5 strap of
+its net crosses (the band's southmost row, whose VSS rail lay half a row below the straps' ends), and the ECO
+stage moves clock pins over 54 ps of slew at the typical corner to a copy of their leaf driver beside them. A
+first ECO put a buffer in series instead: the band's spread rose to 91.1 ps (SS) and hold missed by 4.7 ps (FF,
+flow), so the copy replaced it. Rebuilt from the floorplan at 8 threads in 16 minutes. Flow's final report: setup
++9.4 ps (SS), hold +14.8 ps (FF), core sinks 485.3 to 551.6 ps (SS), cfg_clk 0.7 ps ahead of the partitions at SS
+and 32.8 ps ahead at FF. Sign-off's ir check run alone on route-10: VDD 1.557%, VSS 1.662% (6.41% on route-7).
+
+route-11 keeps route-10's placement and builds the tree and the ECO again with the configuration pad set by a new
+rule: cfg_clk stands as far after the partitions at SS as it runs ahead of them at FF, since its branch is cells
+and the core trunk's delay is mostly wire, which the fast corner speeds less. Flow's final report: setup +4.9 ps
+(SS), hold +13.8 ps (FF), every core sink in 499.3 to 556.4 ps (SS), cfg_clk 15.0 ps after the partitions at SS
+and 23.0 ps ahead at FF. One leaf net had 19 pins up to 76.9 ps of slew at the typical corner after routing; they
+moved to a copy of their driver. Sign-off's slack and electrical checks run alone passed (36 of 36 and 13 of 13
+items). Flat timing: functional setup +5.6 ps (SS), hold +10.7 ps (FF); shift mode hold -517.7 ps at
+1,541 endpoints (SS) and -206.5 ps at 1,653 (FF). route-11 is the top's layout of the whole run signoff-top-2.
+
+The shift mode's misses in flat timing come from the partitions' scan_clk pins, which feed each partition's line
+clock root in shift mode. Neither tree builder saw that net as a clock (in the functional mode it is no clock, and
+the partitions' views are written in that mode), so repair buffered it as data. On route-7, 16 buffers, mostly RVT,
+brought the scan clock to partition 7's pin at 985 ps (SS), some 630 ps after its core_clk pin and 690 ps after its
+core registers' clock, and every path from a partition's core registers to its line registers misses hold in a
+capture cycle on scan_clk.
+
+route-12, a trial not kept, gives those pins a trunk of their own at the tree stage (SAR_SCAN_TRUNK=1): the repair
+buffers go, and buffers beside the core trunk's, a tap per column and a buffer beside each partition's
+scan_clk pin, with a pad at the root set so that the scan_clk pins meet the core_clk pins' mean in shift mode at SS
+(route-10's repair had put 14 buffers on that net).
+Routed, the scan_clk pins stood -9.0 to +5.8 ps from their core_clk pins at SS and -11.6 to +1.0 ps at FF (seven
+partitions read). Flat timing in shift mode: hold +36.5 ps (SS) and -10.5 ps at 414 endpoints (FF), on core to
+line paths in partition 5; the worst line to core path keeps +3.2 ps. The two trunks share no clock path below the
+scan_clk port's buffer, so 5% OCV on some 330 ps of each at FF takes about 25 ps that the partition alone does not
+lose. But sign-off's slack check run alone missed setup by 0.7 ps (SS) on the reset of partition 3, driven from a
+port-control register that the placer left in the third column, 350 um away, and the configuration pad's rounds
+in the ECO stopped 16 ps short of their target (cfg_clk 31.0 ps ahead of the partitions at FF): a second ECO
+that routed and extracted each round's pads before the next did no better. route-11 stays the top's layout; the
+trunk stays in the flow behind its switch.

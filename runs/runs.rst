@@ -275,3 +275,48 @@ figures use propagated clocks and extracted parasitics.
      - 0 (sign-off deck, 560 windows)
      - 71.0%, die 699.84 x 397.44 um
      - signoff
+   * - route-10
+     - lupine_sar
+     - rows without a strap on their rail blocked, clock slew mended by copies of leaf drivers; rebuilt from the
+       floorplan
+     - ac827ff (RTL), d5e31a9 (flow, configuration rule and scan trunk off)
+     - +9.4 (flow)
+     - 0
+     - +14.8 (flow, FF)
+     - 4,480 tracks over the adjusted capacity on 4,183 gcell edges
+     - 0 (router); sign-off's ir check alone: VDD 1.557%, VSS 1.662%
+     - 197,365 um2 of cells, 71%, die 699.84 x 397.44 um
+     - routing
+   * - route-11
+     - lupine_sar
+     - route-10's placement, configuration pad balanced between SS and FF; the top's layout
+     - ac827ff (RTL), 3312dfd (flow)
+     - +4.9 (flow); sign-off's slack check alone passed
+     - 0
+     - +13.8 (flow, FF)
+     - 4,196 tracks over the adjusted capacity on 3,932 gcell edges
+     - 0 (router)
+     - 197,366 um2 of cells, 71%, die 699.84 x 397.44 um
+     - routing
+   * - route-12
+     - lupine_sar
+     - trial, not kept: route-11 with a trunk of its own to the partitions' scan_clk pins
+     - ac827ff (RTL), d5e31a9 (flow)
+     - +1.1 (flow); -0.7 (sign-off's slack check alone)
+     - 0 (flow); -0.7 (sign-off)
+     - +11.3 (flow, FF)
+     - 4,371 tracks over the adjusted capacity on 4,112 gcell edges
+     - 0 (router)
+     - 197,487 um2 of cells, 71%, die 699.84 x 397.44 um
+     - routing
+   * - signoff-top-2
+     - lupine_sar
+     - whole sign-off run on route-11, both modes, every corner: SIGNOFF PASS
+     - ac827ff (RTL), 3312dfd (flow), 2f83db8
+     - +8.4 (sign-off)
+     - 0
+     - +13.7 (sign-off, FF)
+     - 4,196 tracks over the adjusted capacity on 3,932 gcell edges (global route)
+     - 0 (sign-off deck, 560 windows)
+     - 71.0%, die 699.84 x 397.44 um
+     - signoff

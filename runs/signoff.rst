@@ -192,10 +192,72 @@ instances over 2%, the next rail up at about a seventh of it: that rail meets fe
 partitions, as the die's edge rows did for VDD in route-3, and wants the same cure (a free row or more straps). The
 four clock pins over the slew limit hang on a gated branch whose gate the ECO stage swapped, with a leaf buffer 20
 to 30 um from its registers. The shift-mode budget of the framer outputs counts from scan_clk's edge at the pins,
-which sign-off reads as a minimum of +0.57 ns against the mean arrival; it wants the budget written against the
-mean with a minimum of about -0.6 ns. The hold false paths between different line clocks match nothing, since a
+which sign-off reads as a minimum of +0.57 ns against the mean arrival. (This note first said that a minimum of
+about -0.6 ns against the mean would mend it; that has the sign wrong, since it would hold every framer output
+0.6 ns past the mean arrival. signoff-top-2 below says what was done.) The hold false paths between different line clocks match nothing, since a
 lockup on the core clock stands between every two partitions of a chain, and can be dropped. None of these was
 mended in this run, since each needs the top's layout or constraints changed and a new whole run.
+
+Top, signoff-top-2
+------------------
+
+Layout route-11 (flow of commit 3312dfd) on the partition of route-2, configuration of commit 2f83db8, with the
+partition's whole run signoff-4 passed beside it; 1 h 56 min at 12 cores, with the project's measurements and a
+landing check running beside it.
+
+::
+
+    PASS  lock, size, structure, design, placement, bench (25 of 25), coverage, grid, crossings, macros, equiv, rtl
+    PASS  parasitics, electrical, slack (36 of 36), corners, gatesim (24 of 24), mutants, power (12 of 12)
+    PASS  ir           2 of 2 items passed, 2431 s
+    PASS  lvs          7 of 7 items passed, 2486 s
+    PASS  routing      6 of 6 items passed, 2794 s
+    PASS  exceptions   3 of 3 items passed, 4916 s
+    PASS  clocks       13 of 13 items passed, 4917 s
+    PASS  constrained  19 of 19 items passed, 4917 s
+    PASS  sdc          30 of 30 items passed, 4925 s
+    PASS  drc          3 of 3 items passed, 6950 s
+            note: the deck ran on 560 of the die's 2800 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   frozen, antenna (the kit has no antenna rules), rebuilt, faults, record (figures written with --record)
+    SIGNOFF PASS lupine_sar: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Figures of signoff-top-2 (timing figures are estimates: the macro has a typical view only)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, worst of modes and corners
+     - +8.4 ps (functional, SS: fab_rx3_data[0] into partition 3)
+   * - hold slack, worst
+     - +13.7 ps (FF, both modes)
+   * - power (workload, typical corner)
+     - 233.6 mW, of it 187.2 mW in the 16 macros (2.0 mW each added) and 10.0 mW in the clock tree
+   * - static IR drop
+     - VSS 1.66% (11.6 mV), VDD 1.56% (10.9 mV), both at bank 5's upper macro
+   * - clock slew at the typical corner
+     - 40.6 ps at worst of 60 ps, 0 of 15,052 pins over
+   * - clock latency and skew (the top's own registers)
+     - 573.2 ps (scan_clk, SS), skew 72.4 ps
+   * - DRC
+     - 0 in the 560 windows the deck ran on
+   * - coverage
+     - 99.4% of lines, 98.6% of branches
+   * - mutants
+     - 90.0% killed (27 of 30), 90.0% of control mutants (18 of 20)
+   * - cells
+     - 33,278 synthesized, 76,093 placed at the top; 71.0% utilization
+
+The four misses of signoff-top-1 were mended as follows. The band's southmost row, whose VSS rail lay below the M5
+straps' ends, takes no cells (ir). Clock pins over 54 ps of slew at the typical corner after routing hang on a copy
+of their leaf driver beside them (clocks). The hold false paths between different line clocks are gone
+(exceptions). The framer outputs' shift-mode budget stays counted from scan_clk's edge at the pins, since their
+registers are clocked from the line clock pins; a pin-timing entry ('against') outside the locked limits fails the
+lock check, so the project's own shift-mode entry for those outputs allows the minimum that this gives against the
+mean arrival, 0.6 ns (sdc). The specification binds those ports' budgets in the functional mode only. The
+alternative, a minimum of 0 against the mean, asks for delay cells on 1,160 outputs to hold each of them past the
+mean arrival of the top's registers.
 
 Project's measurements, measure-3
 ---------------------------------
@@ -253,7 +315,56 @@ SS read route-7.
 The functional setup misses are shift-only paths. In the flat netlist the top's exception on the partitions'
 scan inputs names a hierarchical pin, which is no endpoint there, so it is dropped and the paths are timed in one
 cycle. The shift-mode hold misses end on functional inputs between a partition's core and line registers, which
-scan_clk reaches some 695 ps apart at SS through the top's tree. With scan_en high nothing captures there, but a
+scan_clk reaches some 695 ps apart at SS (through repair buffers on the top, not its tree: see measure-4). With scan_en high nothing captures there, but a
 capture cycle on scan_clk across those two domains would miss hold. The static drop figures of the measures
 rest on an input activity of 0.2 (28.3 mW a partition, against 13.1 mW from the workload at sign-off), and are
 pessimistic for that reason; the top's VSS drop sits on the band's southmost rail, at y = 143.10 um.
+
+Project's measurements, measure-4
+---------------------------------
+
+``make measure MEASURE_STAGE=final`` at two threads beside the whole run signoff-top-2, then the targets after the
+first failure again with ``-k``; scripts of commit 2c9cb0b, flat timing in the layout tool. The partition is
+route-2 and the top route-11. The partition's own clock report is not part of ``make measure`` and was not run
+again (its layout is measure-3's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Verdict
+     - Figures
+   * - scan shift, partition and top
+     - pass
+     - 8 chains each
+   * - clock report, top, SS
+     - pass
+     - core_clk 499.2 to 556.2 ps over 126,214 sinks, skew 57.0 ps, 21.4 ps in each partition; trunk 347.0 to
+       360.4 ps (13.5 ps); cfg_clk +14.1 ps from core_clk's mean; line clocks 218.6 to 234.0 ps, skew 15.3 ps
+   * - clock report, top, FF
+     - pass
+     - cfg_clk -20.1 ps from core_clk's mean of 345.9 ps; trunk 237.4 to 248.5 ps (11.1 ps)
+   * - flat timing, functional, SS and FF
+     - pass
+     - setup +5.6 ps (SS), hold +34.9 ps (SS) and +10.7 ps (FF); the partitions' scan inputs now keep their
+       bound, taken through the hierarchical pins
+   * - flat timing, shift mode, SS and FF
+     - fail
+     - hold -517.7 ps at 1,541 endpoints (SS), -206.5 ps at 1,653 (FF), none of them a scan input
+   * - measures, partition
+     - fail
+     - utilization 54.7%, SLVT 3.9% of 53,396 cells, static drop VDD 0.689% (limit 0.5%), VSS 0.499%
+   * - measures, top
+     - pass
+     - channels 8.64 to 10.37 um, SLVT 11.8% of 76,093 cells, static drop VDD 1.424%, VSS 1.765% (limit 2.0%)
+   * - fault targets
+     - pass
+     - each bad input failed for its own cause
+
+The shift-mode misses end on the D inputs of the partitions' line registers, from the partitions' core registers
+and from the framer inputs. In shift mode each partition's line clock root takes its scan_clk pin, and the top
+reaches those pins through a net that repair buffered as data (route-7: 16 buffers, 985 ps at SS), so the line
+registers are clocked some 690 ps after the core registers. Shifting is not affected (no failing endpoint is a
+scan input), but a capture cycle on scan_clk would miss hold there. route-12 (`runs/routing.rst`) gave those pins a
+trunk of their own and brought the misses to +36.5 ps (SS) and -10.5 ps (FF) at 414 endpoints, but missed setup
+at sign-off, and was not kept.

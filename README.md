@@ -16,57 +16,58 @@ The specification, the interface, the design review and the integration notes ar
 Figures that rest on the register file macro's typical-only timing model (every top-level timing figure) are
 estimates. Every figure names its run (see `runs/runs.rst`, `runs/routing.rst` and `runs/signoff.rst`) and the
 commit it came from. Slack is at the slow corner (SS) in the functional mode unless stated, with 5% OCV. The
-project's own measurements (`make measure`, run measure-3) read route-2 of the partition and route-7 of the top,
-or route-5 where stated (route-7 keeps route-5's placement and tree).
+project's own measurements (`make measure`, run measure-4) read route-2 of the partition and route-11 of the top;
+the partition's tree and utilization figures are measure-3's, on the same partition layout.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks, both modes, every corner | signoff-4, 8cae379 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, ir, clocks, sdc and exceptions fail (below and in `signoff/pending`) | signoff-top-1, f735348 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, both modes, every corner | signoff-top-2, 2f83db8 |
 | core clock, partition | 888.9 ps | setup +35.1 ps | signoff-4, 8cae379 |
 | hold, partition | 0 ps | +10.1 ps (FF), both modes | signoff-4, 8cae379 |
-| core clock, top | 888.9 ps | setup +4.4 ps (estimate) | signoff-top-1, f735348 |
-| hold, top | 0 ps | +15.4 ps (FF), both modes (estimate) | signoff-top-1, f735348 |
-| port throughput (lowest port, either direction) | >= 104.7 Gb/s | 104.79 Gb/s, no chunk lost, no AIS | signoff-top-1, f735348 |
-| testbench runs | 12 of 12 | every run passes in RTL and on both netlists of each level (bench items 17 of 17 and 25 of 25, gate-level 24 of 24 at each level) | signoff-4; signoff-top-1 |
-| mutants | 26 of 30, 14 of 20 control | partition 100% (30 of 30) with its own bench, 96.7% by the top's bench alone, 90.0% of control; top 90.0%, 90.0% of control | signoff-4, signoff-top-1 |
-| coverage | 90% lines and branches | partition 99.8% lines, 99.4% branches; top 99.4% lines, 98.6% branches | signoff-4, signoff-top-1 |
+| core clock, top | 888.9 ps | setup +8.4 ps (estimate) | signoff-top-2, 2f83db8 |
+| hold, top | 0 ps | +13.7 ps (FF), both modes (estimate) | signoff-top-2, 2f83db8 |
+| port throughput (lowest port, either direction) | >= 104.7 Gb/s | 104.79 Gb/s, no chunk lost, no AIS | signoff-top-2, 2f83db8 |
+| testbench runs | 12 of 12 | every run passes in RTL and on both netlists of each level (bench items 17 of 17 and 25 of 25, gate-level 24 of 24 at each level) | signoff-4; signoff-top-2 |
+| mutants | 26 of 30, 14 of 20 control | partition 100% (30 of 30) with its own bench, 96.7% by the top's bench alone, 90.0% of control; top 90.0% (27 of 30), 90.0% of control | signoff-4, signoff-top-2 |
+| coverage | 90% lines and branches | partition 99.8% lines, 99.4% branches; top 99.4% lines, 98.6% branches | signoff-4, signoff-top-2 |
 | partition cells | about 22,000 | 41,727 synthesized at CHANNELS = 16, 53,396 placed and routed | signoff-4, 8cae379 |
-| top's own cells | about 20,000 | 33,278 synthesized, 75,428 placed (367,018 with the partitions) | signoff-top-1, f735348 |
+| top's own cells | about 20,000 | 33,278 synthesized, 76,093 placed | signoff-top-2, 2f83db8 |
 | partition utilization | 58% routed | 54.7% (die 164.16 x 138.24 um) | signoff-4; measure-3, e9207da |
-| channels between partitions | 12 um or less | 8.64 to 10.37 um (route-5) | measure-3, e9207da |
-| die outline | about 1.6:1 | 699.84 x 397.44 um, 1.76:1 | route-7, 1085688 |
-| core_clk insertion to every flop and macro | 460 to 560 ps | 507.6 to 559.8 ps (SS) over 126,214 sinks (route-7); route-5 had 94 sinks up to 566.0 ps | measure-3, e9207da |
-| trunk arrival at the eight partition clock pins | 25 ps | 353.2 to 372.6 ps, 19.4 ps (SS, route-7) | measure-3, e9207da |
-| core_clk skew | 100 ps block, 80 ps partition | 52.2 ps block, 21.4 ps within each partition (SS, route-7) | measure-3, e9207da |
-| cfg_clk against core_clk's mean insertion | 30 ps | -1.1 ps (SS); -34.1 ps (FF), a miss (route-7) | measure-3, e9207da |
+| channels between partitions | 12 um or less | 8.64 to 10.37 um | measure-4, 2c9cb0b |
+| die outline | about 1.6:1 | 699.84 x 397.44 um, 1.76:1 | route-11, 3312dfd |
+| core_clk insertion to every flop and macro | 460 to 560 ps | 499.2 to 556.2 ps (SS) over 126,214 sinks | measure-4, 2c9cb0b |
+| trunk arrival at the eight partition clock pins | 25 ps | 347.0 to 360.4 ps, 13.5 ps (SS); 11.1 ps (FF) | measure-4, 2c9cb0b |
+| core_clk skew | 100 ps block, 80 ps partition | 57.0 ps block, 21.4 ps within each partition (SS) | measure-4, 2c9cb0b |
+| cfg_clk against core_clk's mean insertion | 30 ps | +14.1 ps (SS), -20.1 ps (FF) | measure-4, 2c9cb0b |
 | partition tree | 210 ps, skew 60 ps | 171.8 to 193.2 ps, skew 21.4 ps (SS) | measure-3, e9207da |
-| line_clk insertion and skew | < 590 ps, 80 ps | 218.5 to 234.1 ps, skew 15.3 ps or less (SS, route-7) | measure-3, e9207da |
-| static IR drop | 0.5% partition, 2.0% top | partition 0.476% at sign-off's workload; 0.689% VDD at the measure's activity of 0.2 (miss). Top VSS 6.41% (miss), VDD 1.56% at sign-off; 2.947% VSS by the measure (route-5, miss) | signoff-4; signoff-top-1; measure-3, e9207da |
-| SLVT share | 35% of cells or less | partition 3.9% (2,087 of 53,396), top 11.4% (8,629 of 75,430, route-5) | measure-3, e9207da |
-| layers | M1-M6 partition, M1-M7 top, power M8-M9 | partition routed on M2-M6, top signals on M2-M7, straps on M8-M9 | signoff-4, route-7 |
-| DRC | 0 | partition 0 (48 windows of the deck); top 0 (560 windows) | signoff-4; signoff-top-1 |
+| line_clk insertion and skew | < 590 ps, 80 ps | 218.6 to 234.0 ps, skew 15.3 ps or less (SS) | measure-4, 2c9cb0b |
+| static IR drop | 0.5% partition, 2.0% top | partition 0.476% at sign-off's workload; 0.689% VDD at the measure's activity of 0.2 (miss). Top VSS 1.66%, VDD 1.56% at sign-off; VSS 1.765%, VDD 1.424% by the measure | signoff-4; signoff-top-2; measure-4, 2c9cb0b |
+| SLVT share | 35% of cells or less | partition 3.9% (2,087 of 53,396), top 11.8% (8,968 of 76,093) | measure-4, 2c9cb0b |
+| layers | M1-M6 partition, M1-M7 top, power M8-M9 | partition routed on M2-M6, top signals on M2-M7, straps on M8-M9 | signoff-4, signoff-top-2 |
+| DRC | 0 | partition 0 (48 windows of the deck); top 0 (560 windows) | signoff-4; signoff-top-2 |
 
 ## State
 
 The RTL is frozen at commit ac827ff (`runs/freeze.rst`): from there on, a change to the RTL needs a reason from a
 sign-off report, the design review or a failing test, and the landing check runs the coverage of both levels.
 
-Both levels are synthesized, placed, clock-tree built, routed and streamed to GDS. The partition passed a whole
-sign-off run in both modes (signoff-4, SIGNOFF PASS). The top's whole run (signoff-top-1, on route-7) passed 25
-checks, timing in both modes among them, and failed four: the static drop on VSS, the clock slew at four pins, one
-port budget in shift mode and one exception that matches no path. The top is not signed off.
+Both levels are synthesized, placed, clock-tree built, routed and streamed to GDS, and both are signed off: the
+partition by its whole run signoff-4 and the top (route-11) by its whole run signoff-top-2, each SIGNOFF PASS in
+both modes at every corner. Timing figures at the top are estimates, since the register file macro has a typical
+view only.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure (the project's own checks; sign-off has no open item):
 
-- the top's VSS drop, 6.41% against 2.0%, on the band's southmost cell row;
-- the clock slew at four pins of one gated write-queue branch, 63.8 ps against 60 ps at the typical corner;
-- the framer outputs' shift-mode budget, written against scan_clk's edge rather than the mean arrival;
-- the hold false paths between different line clocks, which match no path;
-- cfg_clk 34.1 ps ahead of core_clk's mean at the fast corner (project's clock report);
-- the flat timing's misses, on scan-only paths in the functional mode and on functional inputs in shift mode,
-  which the timing views of the partition do not show (project's flat timing);
-- the static drop by the project's own measure, at an input activity of 0.2.
+- flat timing in shift mode: hold -517.7 ps (SS) and -206.5 ps (FF) on the D inputs of the partitions' line
+  registers, which scan_clk reaches through a net that repair buffered as data (measure-4; see the weaknesses below);
+- the partition's static drop by the project's own measure at an input activity of 0.2: VDD 0.689% against 0.5%
+  (0.476% at sign-off's workload).
+
+Decided in these runs: the framer outputs' shift-mode budget counts from scan_clk's edge at the pins, since their
+registers are clocked from the line clock pins. The lock check keeps pin timing to the locked limits, which bind
+these ports in the functional mode only, so the project's own shift-mode entry for them allows the minimum that
+this gives against the mean arrival, 0.6 ns, in `signoff/lupine_sar.toml`.
 
 Known weaknesses, found in these runs and not yet mended:
 
@@ -80,10 +81,17 @@ Known weaknesses, found in these runs and not yet mended:
   and was not cut, so the outline and die are larger than the plan's. The routed partition keeps its 54.7%
   outline; 58% would narrow it to 155.52 um.
 - The band's registers behind the 629 synthesized clock gates leave routing with a tail that the tree builder's
-  estimate does not show; the ECO stage speeds the latest gates, and the window's end keeps 0.2 ps of margin.
-- In shift mode the scan clock reaches a partition's line registers about 695 ps after its core registers (SS),
-  through the top's tree. Shifting is unaffected, but a capture cycle on scan_clk between a partition's core and
-  line registers would miss hold, so such captures must be masked.
+  estimate does not show; the ECO stage speeds the latest gates, and the window's end keeps 3.8 ps of margin
+  (route-11).
+- In shift mode each partition's line clock root takes its scan_clk pin, and neither tree builder treats that net
+  as a clock, so repair buffered it as data (route-7: 16 buffers, 985 ps at SS). The line registers are then
+  clocked some 690 ps after the core registers: shifting is unaffected, but a capture cycle on scan_clk misses
+  hold on the D inputs of the line registers. The flow's scan trunk (`SAR_SCAN_TRUNK=1`, route-12) brings that to
+  +36.5 ps (SS) and -10.5 ps (FF), but its layout missed setup by 0.7 ps at sign-off on partition 3's reset, whose
+  port-control register the placer left 350 um away; until a layout with the trunk passes, such captures must be
+  masked.
+- The configuration pad's rounds in the ECO stage read new pad cells without wires; route-11 reached its target,
+  route-12 stopped 16 ps short of it.
 - The partition's clock tree (171.8 to 193.2 ps) is judged against the plan's 210 ps share as an upper bound; a
   shorter tree is taken up by the top's trunk and pads.
 - `make signoff` has not been run end to end from a clean checkout. Its parts were run one by one on this
