@@ -785,3 +785,46 @@ proc balance_scan_pad {rounds refresh} {
     uplevel #0 $refresh
   }
 }
+
+# Each partition's core_rst_n comes from a port-control register, through buffers and inverters, and the partition's
+# view asks some 300 ps of setup at that pin. On route-12 the placer left partition 3's register 350 um from it,
+# and sign-off missed setup there by 0.7 ps. The register and the inverters after it move beside the pin, and the
+# buffers between them go; the repairs after the tree buffer the net again where its loads ask for it.
+proc place_reset_drivers {partitions} {
+  set block [ord::get_db_block]
+  set micron [micron]
+  set removed {}
+  foreach partition $partitions {
+    set pin [$partition findITerm core_rst_n]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    set gate_y [expr {double([lindex [[[net_driver [[$partition findITerm core_clk] getNet]] getInst] getLocation] 1]) / $micron}]
+    set y [expr {[$partition getOrient] == "MX" ? $gate_y + 1.08 : $gate_y - 1.08}]
+    set iterm $pin
+    set offset 0.0
+    while {1} {
+      set driver [net_driver [$iterm getNet]]
+      if {$driver == ""} {
+        error "clock: [$partition getName]/core_rst_n has no driver"
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        lappend removed [$inst getName]
+      } elseif {[regexp {^INV} $master] || [is_register $inst]} {
+        place_at $inst [expr {$x + $offset}] $y
+        set offset [expr {$offset + 1.5}]
+      } else {
+        error "clock: [$partition getName]/core_rst_n comes from $master, not a register"
+      }
+      if {[is_register $inst]} {
+        break
+      }
+      set iterm [$inst findITerm A]
+    }
+  }
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+  puts "clock: the core_rst_n drivers stand beside their partitions, [llength $removed] buffers removed"
+}

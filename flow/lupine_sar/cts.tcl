@@ -183,6 +183,7 @@ foreach gate $bank_gates {
 set scan_trunk [expr {[info exists ::env(SCAN_TRUNK)] && $::env(SCAN_TRUNK) == 1}]
 if {$scan_trunk} {
   build_scan_trunk $partitions $width $centre_y
+  place_reset_drivers $partitions
 }
 
 detailed_placement
