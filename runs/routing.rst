@@ -297,3 +297,12 @@ port-control register that the placer left in the third column, 350 um away, and
 in the ECO stopped 16 ps short of their target (cfg_clk 31.0 ps ahead of the partitions at FF): a second ECO
 that routed and extracted each round's pads before the next did no better. route-11 stays the top's layout; the
 trunk stays in the flow behind its switch.
+
+route-13, a trial not kept, is route-12 with each partition's core_rst_n driver (its port-control register and the
+inverter after it) placed beside the partition's pin at the tree stage and the buffers between them removed (21),
+also behind SAR_SCAN_TRUNK=1. Flat timing in shift mode: hold +31.2 ps (SS) and -2.5 ps at 19 endpoints (FF). The
+configuration pad reached its target (cfg_clk 11.6 ps after the partitions at SS, 25.4 ps ahead at FF), but the
+moved registers hang on the ungated tree, whose columns now reach out to the partitions' edges: the ungated
+registers spread to 577.8 ps (SS), past the window's end, and the flow's final report missed setup by 0.3 ps on a
+shift-only path from a lockup on that tree into partition 0. Sign-off was not run on it. The next step is to hang
+those drivers on their partition's own gated branch, or a tree of their own, before the trunk's pads are set.

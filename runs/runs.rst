@@ -320,3 +320,14 @@ figures use propagated clocks and extracted parasitics.
      - 0 (sign-off deck, 560 windows)
      - 71.0%, die 699.84 x 397.44 um
      - signoff
+   * - route-13
+     - lupine_sar
+     - trial, not kept: route-12 with the partitions' core_rst_n drivers placed beside their pins
+     - ac827ff (RTL), flow of the commit that records it, with SAR_SCAN_TRUNK=1
+     - -0.3 (flow)
+     - -0.3 (flow)
+     - +11.8 (flow, FF)
+     - 4,901 tracks over the adjusted capacity on 4,593 gcell edges
+     - 0 (router)
+     - 197,415 um2 of cells, 71%, die 699.84 x 397.44 um
+     - routing

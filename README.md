@@ -88,8 +88,9 @@ Known weaknesses, found in these runs and not yet mended:
   clocked some 690 ps after the core registers: shifting is unaffected, but a capture cycle on scan_clk misses
   hold on the D inputs of the line registers. The flow's scan trunk (`SAR_SCAN_TRUNK=1`, route-12) brings that to
   +36.5 ps (SS) and -10.5 ps (FF), but its layout missed setup by 0.7 ps at sign-off on partition 3's reset, whose
-  port-control register the placer left 350 um away; until a layout with the trunk passes, such captures must be
-  masked.
+  port-control register the placer left 350 um away. route-13 placed those drivers beside their pins (-2.5 ps at
+  FF in shift), but its ungated tree then ran past the window's end. Until a layout with the trunk passes, such
+  captures must be masked.
 - The configuration pad's rounds in the ECO stage read new pad cells without wires; route-11 reached its target,
   route-12 stopped 16 ps short of it.
 - The partition's clock tree (171.8 to 193.2 ps) is judged against the plan's 210 ps share as an upper bound; a
