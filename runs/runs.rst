@@ -323,7 +323,7 @@ figures use propagated clocks and extracted parasitics.
    * - route-13
      - lupine_sar
      - trial, not kept: route-12 with the partitions' core_rst_n drivers placed beside their pins
-     - ac827ff (RTL), flow of the commit that records it, with SAR_SCAN_TRUNK=1
+     - ac827ff (RTL), 8c67adb (flow) with SAR_SCAN_TRUNK=1
      - -0.3 (flow)
      - -0.3 (flow)
      - +11.8 (flow, FF)
