@@ -117,7 +117,9 @@ Scan
 ----
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1. ``scan_mode`` selects ``scan_clk`` for the core and cfg roots
-and for every partition's line clock root, and it changes only while the clocks are stopped. ``scan_en`` is also
+and for every partition's line clock root, and it changes only while the clocks are stopped. A partition's
+``scan_clk`` pin is fed from its regional gate, with its ``core_clk`` pin, so its line registers shift on the same
+clock path as its core registers. ``scan_en`` is also
 the test enable of every clock gate, so the regional gates and macro clock gates pass the shift clock. The top has
 eight chains. Chain i runs through the top's own segment i and then through chain i of each partition, in the
 order given in the specification (Scan). After shift the block must be reset with ``core_rst_n`` before functional use. A port can then be

@@ -36,7 +36,7 @@ Partition ports
      - in
      - 1
      -
-     - scan clock, muxed into the line clock root in shift mode
+     - scan clock, muxed into the line clock root in shift mode; the top drives it from the net of ``core_clk``
    * - ``core_rst_n``
      - in
      - 1

@@ -61,11 +61,14 @@ Clocks and modes
    * - ``scan_clk``
      - 10 ns
      - shift mode only
-     - root muxes of ``core_clk`` and ``cfg_clk``, each partition's ``scan_clk`` pin
+     - root muxes of ``core_clk`` and ``cfg_clk``; through the core root and its regional gate, each partition's
+       ``scan_clk`` pin
 
 The modes are ``func`` and ``shift``. In ``shift`` the top's root muxes select ``scan_clk`` for ``core_clk`` and
-``cfg_clk``, and each partition's mux selects its ``scan_clk`` pin for its line clock root. ``scan_mode`` changes
-only while the clocks are stopped. Paths between ``core_clk`` and ``cfg_clk`` are timed as synchronous paths.
+``cfg_clk``, and each partition's mux selects its ``scan_clk`` pin for its line clock root. The top drives that pin
+from the partition's gated core clock, the net of its ``core_clk`` pin, so that in ``shift`` both of the
+partition's roots take ``scan_clk`` over one path and meet at its pins as the partition's own timing assumes. In
+``func`` the pin's clock stops at the partition's mux. ``scan_mode`` changes only while the clocks are stopped. Paths between ``core_clk`` and ``cfg_clk`` are timed as synchronous paths.
 Every line clock crossing goes through a synchronizer or a Gray-pointer FIFO.
 
 The derivations below use Tc = 0.8889 ns (core cycle), Tl = 1.2214 ns (line cycle) and the slot S = 4 Tc =

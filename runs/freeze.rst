@@ -64,3 +64,20 @@ Outlines
 
 The layouts of this record keep the routed partition outline, which leaves 3.3 points of utilization unused. A
 partition rebuilt at 155.52 um would narrow the die by 4 x 8.64 = 34.56 um to 665.28 um.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Checked by
+   * - Each partition's ``scan_clk`` pin is driven from the partition's gated core clock (``port_clock[p]``, the
+       net of its ``core_clk`` pin) instead of the ``scan_clk`` port.
+     - Flat timing in shift mode (the project's report, route-14 and route-16): fed from the port over a path of its
+       own, the partitions' line registers missed hold at the fast corner by up to 18.8 ps from the core registers
+       when their pins came late, and by up to 16.8 ps into the core-domain synchronizers when they came early. No
+       balance of the two paths passed both, since 5% OCV on the two unshared trunks takes some 25 ps of each side.
+     - the top's bench (25 of 25) and mutants (sign-off's bench and mutants checks on the changed RTL)

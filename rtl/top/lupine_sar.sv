@@ -982,11 +982,13 @@ module lupine_sar (
     .fab_rx_up     (fab_rx7_up)
   );
 
-  // partitions
+  // Partitions. Each scan_clk pin takes the partition's gated core clock, which carries scan_clk in shift mode, so
+  // that its core and line roots share one clock path to its pins; fed from the scan_clk port, the two trunks'
+  // own variation failed hold inside the partitions in flat timing.
   lupine_port u_port0 (
     .core_clk      (port_clock[0]),
     .line_clk      (line_clk0),
-    .scan_clk      (scan_clk),
+    .scan_clk      (port_clock[0]),
     .core_rst_n    (port_active[0]),
     .line_rst_n    (line_rst_n0),
     .scan_mode     (scan_mode),
@@ -1042,7 +1044,7 @@ module lupine_sar (
   lupine_port u_port1 (
     .core_clk      (port_clock[1]),
     .line_clk      (line_clk1),
-    .scan_clk      (scan_clk),
+    .scan_clk      (port_clock[1]),
     .core_rst_n    (port_active[1]),
     .line_rst_n    (line_rst_n1),
     .scan_mode     (scan_mode),
@@ -1098,7 +1100,7 @@ module lupine_sar (
   lupine_port u_port2 (
     .core_clk      (port_clock[2]),
     .line_clk      (line_clk2),
-    .scan_clk      (scan_clk),
+    .scan_clk      (port_clock[2]),
     .core_rst_n    (port_active[2]),
     .line_rst_n    (line_rst_n2),
     .scan_mode     (scan_mode),
@@ -1154,7 +1156,7 @@ module lupine_sar (
   lupine_port u_port3 (
     .core_clk      (port_clock[3]),
     .line_clk      (line_clk3),
-    .scan_clk      (scan_clk),
+    .scan_clk      (port_clock[3]),
     .core_rst_n    (port_active[3]),
     .line_rst_n    (line_rst_n3),
     .scan_mode     (scan_mode),
@@ -1210,7 +1212,7 @@ module lupine_sar (
   lupine_port u_port4 (
     .core_clk      (port_clock[4]),
     .line_clk      (line_clk4),
-    .scan_clk      (scan_clk),
+    .scan_clk      (port_clock[4]),
     .core_rst_n    (port_active[4]),
     .line_rst_n    (line_rst_n4),
     .scan_mode     (scan_mode),
@@ -1266,7 +1268,7 @@ module lupine_sar (
   lupine_port u_port5 (
     .core_clk      (port_clock[5]),
     .line_clk      (line_clk5),
-    .scan_clk      (scan_clk),
+    .scan_clk      (port_clock[5]),
     .core_rst_n    (port_active[5]),
     .line_rst_n    (line_rst_n5),
     .scan_mode     (scan_mode),
@@ -1322,7 +1324,7 @@ module lupine_sar (
   lupine_port u_port6 (
     .core_clk      (port_clock[6]),
     .line_clk      (line_clk6),
-    .scan_clk      (scan_clk),
+    .scan_clk      (port_clock[6]),
     .core_rst_n    (port_active[6]),
     .line_rst_n    (line_rst_n6),
     .scan_mode     (scan_mode),
@@ -1378,7 +1380,7 @@ module lupine_sar (
   lupine_port u_port7 (
     .core_clk      (port_clock[7]),
     .line_clk      (line_clk7),
-    .scan_clk      (scan_clk),
+    .scan_clk      (port_clock[7]),
     .core_rst_n    (port_active[7]),
     .line_rst_n    (line_rst_n7),
     .scan_mode     (scan_mode),
