@@ -179,16 +179,9 @@ foreach gate $bank_gates {
 }
 [$macro_head findITerm A] connect $gated
 
-# the scan clock's own trunk to the partitions' scan_clk pins (build_scan_trunk), where the flow is asked for it
-set scan_trunk [expr {[info exists ::env(SCAN_TRUNK)] && $::env(SCAN_TRUNK) == 1}]
-if {$scan_trunk} {
-  build_scan_trunk $partitions $width $centre_y
-  place_reset_drivers $partitions
-}
-
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[regexp {^(clock|scan)_(trunk|centre|h1|h2|tap)} [$inst getName]]} {
+  if {[regexp {^clock_(trunk|centre|h1|h2|tap)} [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }
@@ -212,20 +205,16 @@ apply_constraints
 estimate_parasitics -placement
 
 balance_clock_pads 5 {estimate_parasitics -placement}
-if {$scan_trunk} {
-  balance_scan_pad 4 {estimate_parasitics -placement}
-}
 
 # repair and placement leave the trunk, the pads and the gates as they stand
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(trunk|centre|h1|h2|tap|pad|ungated_[0-9]+$|band$|macros$|configuration$)} [$inst getName]] ||
-      [regexp {^scan_(trunk|centre|h1|h2|tap|port|pad)} [$inst getName]] ||
       [is_clock_gate $inst] && ([dict exists $port_gates $inst] || $inst == $band_gate || $inst in $bank_gates)} {
     $inst setDoNotTouch 1
   }
 }
 foreach net [$block getNets] {
-  if {[regexp {^(clock|scan)_(trunk|centre|h1|h2|tap|pad|port)} [$net getName]]} {
+  if {[regexp {^clock_(trunk|centre|h1|h2|tap|pad)} [$net getName]]} {
     $net setDoNotTouch 1
   }
 }

@@ -83,6 +83,30 @@ if {[buffer_slow_clock_pins 54.0 typical BUFx6f_ASAP7_75t_SL]} {
   route_touched_nets $state
 }
 
+# The guard's copies clock their registers early, and rerouted nets can take detours, so a last round repairs what
+# the extracted layout still misses (route-15: hold -5.0 ps at FF behind a copy, setup -12.8 ps on a read path
+# whose rerouted wire put 178 ps of slew on a buffer).
+extract_wires $::env(RESULTS_DIR)/8_eco_guarded.spef
+refresh_port_budgets
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: setup %.1f ps, hold %.1f ps after the slew guard" $setup_slack $hold_slack]
+if {$setup_slack < 0 || $hold_slack < 0} {
+  set state [layout_state]
+  remove_fillers
+  global_route -start_incremental
+  if {$setup_slack < 0} {
+    repair_timing -setup -setup_margin 5 -skip_cell_moves
+  }
+  repair_timing -hold -hold_margin 5 -skip_cell_moves
+  lock_unchanged $state LOCKED
+  detailed_placement
+  lock_unchanged $state PLACED
+  fill_rows
+  check_placement -verbose
+  route_touched_nets $state
+}
+
 global_connect
 check_supplies
 save_stage 8_eco
