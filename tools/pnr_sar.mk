@@ -23,9 +23,6 @@ $(sar_dir)/5_place.odb: flow/lupine_sar/place.tcl $(sar_dir)/4_scan.odb
 	$(run_pnr)
 $(sar_dir)/6_cts.odb: flow/lupine_sar/cts.tcl $(sar_dir)/5_place.odb $(SAR_SHIFT_SDC) $(port_dir)/lupine_port_fast.lib
 	$(run_pnr)
-# SAR_SCAN_TRUNK=1 gives the partitions' scan_clk pins a trunk of their own (route-12, a trial)
-SAR_SCAN_TRUNK ?= 0
-$(sar_dir)/6_cts.odb: private STAGE_ENV = SCAN_TRUNK=$(SAR_SCAN_TRUNK)
 $(sar_dir)/7_route.odb: flow/lupine_sar/route.tcl $(sar_dir)/6_cts.odb
 	$(run_pnr)
 $(sar_dir)/8_eco.odb: flow/lupine_sar/eco.tcl $(sar_dir)/7_route.odb
