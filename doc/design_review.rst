@@ -5,7 +5,7 @@ The plan (lupine-sar architecture) was reviewed before design work, independentl
 requirements and the plan alone. Each fault below was shown with a concrete case, and the plan was changed as
 stated. The DR rows come from that review, the R2 rows from a second review of the changed plan, and
 the SZ rows from sizing the specification. Findings of the two protocol models are added as M rows, each with
-the test made from its counterexample. Section names in the Fix column refer to the lupine-sar
+the test made from its counterexample, and faults that the layout runs showed in the plan as L rows. Section names in the Fix column refer to the lupine-sar
 specification unless another document is named. Runs are tests of the top testbench, selected with
 ``+test=NAME``.
 
@@ -226,3 +226,15 @@ specification unless another document is named. Runs are tests of the top testbe
      - Egress pipeline model. With one write FIFO per port, two ports with one-cycle pauses inside cells make one queue grow by a beat every two cycles, and a queue of 8 overflows after about 20 cycles (the cause of SZ-6).
      - One queue of 2 beats per port and bank, each bank's round robin choosing among those queues (Write queue and worst wait W). The model found W = 2 for two ports and W = 6 for the four ports of a half (found by a hand run of 519 s, outside ``make model``), which gives G3 = 3, G = 4 and D from 4 to 31. The playout decision samples the entry in cycle 4c, and the macro reads before it writes at one edge (Playout window, guards and delay).
      - pipeline model; ``bankstress``
+   * - L-1
+     - medium
+     - Flat timing in shift mode, with ``scan_en`` free so that capture cycles are timed. The plan fed each
+       partition's ``scan_clk`` pin from the ``scan_clk`` port, and its ``core_clk`` pin over the core trunk and
+       its regional gate. The two paths share nothing below the port, so 5% OCV on some 330 ps of each at the
+       fast corner takes about 25 ps on each side of a partition's core to line paths. With the pins late
+       (route-14), ``row_data[502]`` to ``ltx_data[118]`` missed hold by 18.8 ps; with them early (route-16),
+       ``error_gray[0]`` to its synchronizer's first stage missed by 16.8 ps. No balance passes both.
+     - Each partition's ``scan_clk`` pin is driven from its gated core clock, the net of its ``core_clk`` pin, so
+       both of its roots take ``scan_clk`` over one path in shift mode. In ``func`` the partition's line mux stops
+       it (Clocks and modes).
+     - flat timing in shift mode at SS and FF (``make measure``); the top's bench and mutants

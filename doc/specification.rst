@@ -49,7 +49,8 @@ Clocks and modes
    * - ``core_clk``
      - 888.9 ps
      - reference
-     - trunk, nine regional gates, ungated top registers
+     - trunk, nine regional gates, ungated top registers; behind its gate, each partition's ``core_clk`` and
+       ``scan_clk`` pins
    * - ``cfg_clk``
      - 1777.8 ps
      - synchronous 2:1 with ``core_clk``, rising edges aligned

@@ -98,8 +98,8 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 # partition's line clock registers and the lockup latches, registers and scan pins on the core clock. These are shift
 # paths, which scan_en holds still in functional mode, so a bound keeps them finite and hold is not checked. Into a
 # lockup, the partition's line clock registers reach it through the delay cells that shift mode's hold needs there
-# (in shift mode the lockup's clock comes down the core tree, well after the partition's own scan clock pin), so
-# that direction is bounded by two core periods.
+# (the partition's views clock those registers from its line clock pin, where scan_clk has no tree at this level,
+# well ahead of the lockup on the core tree), so that direction is bounded by two core periods.
 foreach port {0 1 2 3 4 5 6 7} {
   set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks line_clk$port]
   set_max_delay 1777.8 -ignore_clock_latency -from [get_clocks line_clk$port] -to [get_clocks core_clk]

@@ -36,9 +36,9 @@ set_input_delay {*}$scan -min 0 $inputs
 set_output_delay {*}$scan -max 3000 $outputs
 set_output_delay {*}$scan -min 0 $outputs
 
-# The framer buses leave the partitions' line registers, which the scan clock reaches through the line clock pins
-# with no tree at this level, about 250 ps before this level's own registers. They count from the clock's edge at
-# the pins.
+# The framer buses leave the partitions' line registers, which the partitions' views clock from their line clock
+# pins, where scan_clk has no tree at this level, about 250 ps before this level's own registers. They count from
+# the clock's edge at the pins.
 set_output_delay -clock scan_clk -max 3000 $framer_outputs
 set_output_delay -clock scan_clk -min 0 $framer_outputs
 
