@@ -306,3 +306,57 @@ moved registers hang on the ungated tree, whose columns now reach out to the par
 registers spread to 577.8 ps (SS), past the window's end, and the flow's final report missed setup by 0.3 ps on a
 shift-only path from a lockup on that tree into partition 0. Sign-off was not run on it. The next step is to hang
 those drivers on their partition's own gated branch, or a tree of their own, before the trunk's pads are set.
+
+route-14 to route-16, trials not kept, took the scan trunk further. route-14 moves the reset drivers before the
+ungated registers are shared out by column: in route-13, partition 2's register had stayed on the third column's
+tree, 190 um away, at 577.8 ps (SS). Its ungated registers then spread 509.0 to 547.0 ps, but with the trunk's pad
+set level at SS the routed scan_clk pins stood 10 to 16 ps after the core_clk pins at FF, and flat timing in shift
+mode missed hold by 18.8 ps at 1,246 endpoints (FF), from core registers to line registers in every partition.
+route-15 sets the pad at FF with the pins 20 ps ahead, which took it to nothing (pins 21.4 ps ahead, routed); its
+ECO left setup -12.8 ps (SS) and hold -5.0 ps (FF), each behind the slew guard, which route-16 mends with a last
+repair round in the ECO. route-16's flat timing then missed hold the other way, by 16.8 ps at 120 endpoints (FF),
+from the line registers' Gray pointers into the core synchronizers' first stages.
+
+The two misses bound the pins' offset from both sides. Read from route-14 and route-16 at FF, core to line passes
+with the scan_clk pins at least 5.3 ps ahead, and line to core with them at most 4.6 ps ahead. 5% OCV on the two
+unshared trunks, some 330 ps each, takes about 25 ps from each side of the window that the partition alone keeps,
+and no balance of the trunks passes both.
+
+route-17 (RTL of commit 7f5d282, flow of commit ec8ce2f) feeds each partition's scan_clk pin from its regional gate,
+on the net of its core_clk pin (design review L-1), and drops the trunk. Both of a partition's roots then take
+scan_clk over one path. Rebuilt from synthesis (33,316 cells) at 8 threads in 27 minutes. The ECO's last round had
+nothing to repair (setup +1.2 ps, hold +13.7 ps after the guard). Flow's final report: setup +1.2 ps (SS), hold
++13.7 ps (FF), core sinks 495.4 to 549.5 ps (SS), trunk at the partitions' pins 345.5 to 352.9 ps, cfg_clk 6.1 ps
+before the top's core registers at SS and 20.6 ps before at FF. Flat timing passes every corner and mode:
+
+.. list-table:: Flat timing on route-17
+   :header-rows: 1
+
+   * - Corner and mode
+     - Setup
+     - Hold
+   * - SS, functional
+     - +6.9 ps
+     - +36.5 ps
+   * - FF, functional
+     - +176.1 ps
+     - +10.7 ps
+   * - SS, shift
+     - +3,863.3 ps
+     - +36.5 ps
+   * - FF, shift
+     - +4,454.8 ps
+     - +10.7 ps
+
+The worst hold paths in shift mode are now inside the partitions, with the partition's own figures.
+
+Partition, route-p1
+-------------------
+
+route-p1, a trial not yet signed off, is route-2 with the M5 straps 2.7 um apart instead of 5.4
+(PORT_STRAP_PITCH=2.7), from the floorplan at 6 threads in 8 minutes. The project's drop measure at an input
+activity of 0.2 read VDD 0.385% and VSS 0.357% (route-2: 0.689% and 0.499%), the worst still under the clock
+tree's level-2 buffers, whose current the rails carried to straps up to 2.7 um away. Routing stayed clean (0 DRC,
+0 antenna), utilization 54.8% with 53,487 cells, and the flow's setup rose to +46.1 ps (SS, route-2 +28.3 ps),
+hold +10.8 ps (FF). Its timing views differ from route-2's, so the top must be built again on them, and both
+levels need whole sign-off runs.

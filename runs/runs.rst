@@ -331,3 +331,37 @@ figures use propagated clocks and extracted parasitics.
      - 0 (router)
      - 197,415 um2 of cells, 71%, die 699.84 x 397.44 um
      - routing
+   * - route-14 to route-16
+     - lupine_sar
+     - trials, not kept: the scan trunk with the reset drivers moved before the ungated registers are shared out,
+       its pad set at SS (route-14) and then at FF (route-15, route-16), and the ECO's last repair round (route-16)
+     - ac827ff (RTL), 33c8640 (flow) with trial edits that were not committed
+     - +4.4, -12.8, +8.1 (flow)
+     - 0, -12.8, 0 (flow)
+     - +11.2, -5.0, +16.5 (flow, FF); flat timing in shift mode -18.8 (route-14) and -16.8 (route-16) at FF
+     - 4,698 tracks over the adjusted capacity on 4,375 gcell edges (route-16); not recorded for the others
+     - 0 (router)
+     - 197,390 um2 of cells, 71% (route-16)
+     - routing
+   * - route-p1
+     - lupine_port
+     - trial, not yet signed off: route-2 with the M5 straps at a pitch of 2.7 um (PORT_STRAP_PITCH=2.7)
+     - ac827ff (RTL), 33c8640 (flow)
+     - +46.1 (flow)
+     - 0
+     - +10.8 (flow, FF)
+     - 2 tracks over on 2 gcell edges
+     - 0 (router)
+     - 54.8% (project's measure), 53,487 cells
+     - routing
+   * - route-17
+     - lupine_sar
+     - the partitions' scan_clk pins on their regional gates, from synthesis
+     - 7f5d282 (RTL), ec8ce2f (flow)
+     - +1.2 (flow); +5.1 (sign-off's slack check alone)
+     - 0
+     - +13.7 (flow, FF); +13.1 (sign-off's slack check alone)
+     - 6,522 tracks over the adjusted capacity on 6,217 gcell edges
+     - 0 (router)
+     - 197,503 um2 of cells, 71%, die 699.84 x 397.44 um
+     - routing

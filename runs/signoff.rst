@@ -368,3 +368,52 @@ registers are clocked some 690 ps after the core registers. Shifting is not affe
 scan input), but a capture cycle on scan_clk would miss hold there. route-12 (`runs/routing.rst`) gave those pins a
 trunk of their own and brought the misses to +36.5 ps (SS) and -10.5 ps (FF) at 414 endpoints, but missed setup
 at sign-off, and was not kept.
+
+Project's measurements, measure-5
+---------------------------------
+
+``make measure MEASURE_STAGE=final`` at two threads beside the whole run signoff-top-3, then the fault targets and
+the four-state run of the top with ``-k``; scripts and flow of commit b737f61. The partition is route-2 and the top
+route-17, whose partitions take their ``scan_clk`` pins from their regional gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Verdict
+     - Figures
+   * - scan shift, partition and top
+     - pass
+     - 8 chains each
+   * - clock report, top, SS
+     - pass
+     - core_clk 495.3 to 549.4 ps over 126,214 sinks, skew 54.1 ps, 21.4 ps in each partition; trunk 347.4 to
+       354.9 ps (7.5 ps); cfg_clk +3.0 ps from core_clk's mean; line clocks 218.5 to 234.1 ps, skew 15.3 ps
+   * - clock report, top, FF
+     - pass
+     - cfg_clk -25.6 ps from core_clk's mean of 343.3 ps; trunk 236.4 to 242.1 ps (5.8 ps); skew 42.3 ps
+   * - flat timing, functional, SS and FF
+     - pass
+     - setup +6.9 ps (SS, partition 3's CSR read data into the configuration bus), hold +36.5 ps (SS) and
+       +10.7 ps (FF)
+   * - flat timing, shift mode, SS and FF
+     - pass
+     - hold +36.5 ps (SS) and +10.7 ps (FF), both inside the partitions; across a partition's boundary the
+       worst is +13.2 ps (FF, ``lrx1_data[30]`` into its line register); setup +3,863.3 ps
+   * - measures, partition
+     - fail
+     - utilization 54.7%, SLVT 3.9% of 53,396 cells, static drop VDD 0.689% (limit 0.5%), VSS 0.499%
+   * - measures, top
+     - pass
+     - channels 8.64 to 10.37 um, SLVT 12.4% of 77,539 cells, static drop VDD 1.421%, VSS 1.760% (limit 2.0%)
+   * - four-state run of the top
+     - pass
+     - no control output unknown after reset, with no port provisioned and with all provisioned
+   * - fault targets
+     - pass
+     - each bad input failed for its own cause: a chain with a broken link, 8 registers with no clock edge,
+       95,016 drivers without parasitics, a feed point on no strap
+
+The shift-mode hold misses of measure-4 are gone. Each partition's line registers now take scan_clk through the
+same trunk and regional gate as its core registers, so the worst hold paths in shift mode are the partition's own,
+with the figures the partition has alone.
