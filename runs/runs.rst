@@ -365,3 +365,15 @@ figures use propagated clocks and extracted parasitics.
      - 0 (router)
      - 197,503 um2 of cells, 71%, die 699.84 x 397.44 um
      - routing
+   * - signoff-top-3
+     - lupine_sar
+     - whole sign-off run on route-17, both modes, every corner: 28 checks pass, levels fails (the partition's run
+       signoff-4 predates the RTL change of 7f5d282)
+     - 7f5d282 (RTL), ec8ce2f (flow), b737f61
+     - +5.1 (sign-off)
+     - 0
+     - +13.1 (sign-off, FF)
+     - 6,522 tracks over the adjusted capacity on 6,217 gcell edges (global route)
+     - 0 (sign-off deck, 560 windows)
+     - 71.0%, die 699.84 x 397.44 um
+     - signoff

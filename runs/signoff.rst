@@ -259,6 +259,48 @@ mean arrival, 0.6 ns (sdc). The specification binds those ports' budgets in the 
 alternative, a minimum of 0 against the mean, asks for delay cells on 1,160 outputs to hold each of them past the
 mean arrival of the top's registers.
 
+Top, signoff-top-3
+------------------
+
+Layout route-17 (RTL of commit 7f5d282, flow of commit ec8ce2f) on the partition of route-2, configuration of
+commit b737f61; 2 h 15 min at 12 cores, with measure-5 running beside it. The command's printed output was not
+kept past the machine it ran on; the verdicts below are its summary as read at the end of the run, and the figures
+are in ``runs/signoff.csv``, which the run wrote with ``--record``.
+
+::
+
+    PASS  28 checks, among them bench (25 of 25), coverage, mutants, gatesim (24 of 24), power (12 of 12), ir (2 of 2),
+          lvs, routing, exceptions, clocks (13 of 13), constrained, sdc (30 of 30), drc, slack (36 of 36)
+    FAIL  levels: lupine_port: build/signoff/lupine_port/report.json says PASS, but changed since: rtl/top/lupine_sar.sv
+
+.. list-table:: Figures of signoff-top-3 (timing figures are estimates: the macro has a typical view only)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, worst of modes and corners
+     - +5.1 ps (functional, SS)
+   * - hold slack, worst
+     - +13.1 ps (FF); +15.9 ps in shift mode at FF
+   * - power (workload, typical corner)
+     - 234.9 mW, of it 187.1 mW in the 16 macros and 10.6 mW in the clock tree
+   * - static IR drop
+     - 1.68% (11.76 mV) on the worse rail
+   * - clock slew, latency and skew (the top's own registers)
+     - slew 50.7 ps at worst of 60 ps; latency 525.9 ps; skew 70.5 ps
+   * - DRC
+     - 0 in the 560 windows the deck ran on
+   * - coverage
+     - 99.4% of lines, 98.6% of branches
+   * - mutants
+     - 90.0% killed, 90.0% of control mutants
+   * - cells
+     - 33,292 synthesized at the top; 71.0% utilization
+
+The one miss is the order of the runs, not the layout: the partition is tested where it stands in the top's bench,
+so its run signoff-4 reads ``rtl/top/lupine_sar.sv``, which commit 7f5d282 changed after it. The check passes only
+after a new whole run of the partition and then of the top; it is listed in ``signoff/pending``.
+
 Project's measurements, measure-3
 ---------------------------------
 

@@ -16,87 +16,86 @@ The specification, the interface, the design review and the integration notes ar
 Figures that rest on the register file macro's typical-only timing model (every top-level timing figure) are
 estimates. Every figure names its run (see `runs/runs.rst`, `runs/routing.rst` and `runs/signoff.rst`) and the
 commit it came from. Slack is at the slow corner (SS) in the functional mode unless stated, with 5% OCV. The
-project's own measurements (`make measure`, run measure-4) read route-2 of the partition and route-11 of the top;
+project's own measurements (`make measure`, run measure-5) read route-2 of the partition and route-17 of the top;
 the partition's tree and utilization figures are measure-3's, on the same partition layout.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks, both modes, every corner | signoff-4, 8cae379 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, both modes, every corner | signoff-top-2, 2f83db8 |
+| sign-off, top | SIGNOFF PASS | 28 of 29 checks pass; levels fails (the partition's run predates the RTL change of 7f5d282); last SIGNOFF PASS signoff-top-2 (route-11, 2f83db8) | signoff-top-3, b737f61 |
 | core clock, partition | 888.9 ps | setup +35.1 ps | signoff-4, 8cae379 |
 | hold, partition | 0 ps | +10.1 ps (FF), both modes | signoff-4, 8cae379 |
-| core clock, top | 888.9 ps | setup +8.4 ps (estimate) | signoff-top-2, 2f83db8 |
-| hold, top | 0 ps | +13.7 ps (FF), both modes (estimate) | signoff-top-2, 2f83db8 |
-| port throughput (lowest port, either direction) | >= 104.7 Gb/s | 104.79 Gb/s, no chunk lost, no AIS | signoff-top-2, 2f83db8 |
-| testbench runs | 12 of 12 | every run passes in RTL and on both netlists of each level (bench items 17 of 17 and 25 of 25, gate-level 24 of 24 at each level) | signoff-4; signoff-top-2 |
-| mutants | 26 of 30, 14 of 20 control | partition 100% (30 of 30) with its own bench, 96.7% by the top's bench alone, 90.0% of control; top 90.0% (27 of 30), 90.0% of control | signoff-4, signoff-top-2 |
-| coverage | 90% lines and branches | partition 99.8% lines, 99.4% branches; top 99.4% lines, 98.6% branches | signoff-4, signoff-top-2 |
+| core clock, top | 888.9 ps | setup +5.1 ps (estimate) | signoff-top-3, b737f61 |
+| hold, top | 0 ps | +13.1 ps (FF), both modes (estimate) | signoff-top-3, b737f61 |
+| port throughput (lowest port, either direction) | >= 104.7 Gb/s | 104.79 Gb/s, no chunk lost, no AIS | signoff-top-3, b737f61 |
+| testbench runs | 12 of 12 | every run passes in RTL and on both netlists of each level (bench items 17 of 17 and 25 of 25, gate-level 24 of 24 at each level) | signoff-4, 8cae379; signoff-top-3, b737f61 |
+| mutants | 26 of 30, 14 of 20 control | partition 100% (30 of 30) with its own bench, 96.7% by the top's bench alone, 90.0% of control; top 90.0% (27 of 30), 90.0% of control | signoff-4, 8cae379; signoff-top-3, b737f61 |
+| coverage | 90% lines and branches | partition 99.8% lines, 99.4% branches; top 99.4% lines, 98.6% branches | signoff-4, 8cae379; signoff-top-3, b737f61 |
 | partition cells | about 22,000 | 41,727 synthesized at CHANNELS = 16, 53,396 placed and routed | signoff-4, 8cae379 |
-| top's own cells | about 20,000 | 33,278 synthesized, 76,093 placed | signoff-top-2, 2f83db8 |
+| top's own cells | about 20,000 | 33,292 synthesized, 77,539 placed | signoff-top-3; measure-5, b737f61 |
 | partition utilization | 58% routed | 54.7% (die 164.16 x 138.24 um) | signoff-4; measure-3, e9207da |
-| channels between partitions | 12 um or less | 8.64 to 10.37 um | measure-4, 2c9cb0b |
-| die outline | about 1.6:1 | 699.84 x 397.44 um, 1.76:1 | route-11, 3312dfd |
-| core_clk insertion to every flop and macro | 460 to 560 ps | 499.2 to 556.2 ps (SS) over 126,214 sinks | measure-4, 2c9cb0b |
-| trunk arrival at the eight partition clock pins | 25 ps | 347.0 to 360.4 ps, 13.5 ps (SS); 11.1 ps (FF) | measure-4, 2c9cb0b |
-| core_clk skew | 100 ps block, 80 ps partition | 57.0 ps block, 21.4 ps within each partition (SS) | measure-4, 2c9cb0b |
-| cfg_clk against core_clk's mean insertion | 30 ps | +14.1 ps (SS), -20.1 ps (FF) | measure-4, 2c9cb0b |
+| channels between partitions | 12 um or less | 8.64 to 10.37 um | measure-5, b737f61 |
+| die outline | about 1.6:1 | 699.84 x 397.44 um, 1.76:1 | route-17, ec8ce2f |
+| core_clk insertion to every flop and macro | 460 to 560 ps | 495.3 to 549.4 ps (SS) over 126,214 sinks | measure-5, b737f61 |
+| trunk arrival at the eight partition clock pins | 25 ps | 347.4 to 354.9 ps, 7.5 ps (SS); 5.8 ps (FF) | measure-5, b737f61 |
+| core_clk skew | 100 ps block, 80 ps partition | 54.1 ps block, 21.4 ps within each partition (SS) | measure-5, b737f61 |
+| cfg_clk against core_clk's mean insertion | 30 ps | +3.0 ps (SS), -25.6 ps (FF) | measure-5, b737f61 |
 | partition tree | 210 ps, skew 60 ps | 171.8 to 193.2 ps, skew 21.4 ps (SS) | measure-3, e9207da |
-| line_clk insertion and skew | < 590 ps, 80 ps | 218.6 to 234.0 ps, skew 15.3 ps or less (SS) | measure-4, 2c9cb0b |
-| static IR drop | 0.5% partition, 2.0% top | partition 0.476% at sign-off's workload; 0.689% VDD at the measure's activity of 0.2 (miss). Top VSS 1.66%, VDD 1.56% at sign-off; VSS 1.765%, VDD 1.424% by the measure | signoff-4; signoff-top-2; measure-4, 2c9cb0b |
-| SLVT share | 35% of cells or less | partition 3.9% (2,087 of 53,396), top 11.8% (8,968 of 76,093) | measure-4, 2c9cb0b |
-| layers | M1-M6 partition, M1-M7 top, power M8-M9 | partition routed on M2-M6, top signals on M2-M7, straps on M8-M9 | signoff-4, signoff-top-2 |
-| DRC | 0 | partition 0 (48 windows of the deck); top 0 (560 windows) | signoff-4; signoff-top-2 |
+| flat timing across the hierarchy, both modes | no miss | setup +6.9 ps (SS), hold +10.7 ps (FF) in both modes; worst across a partition boundary +13.2 ps (FF, shift) | measure-5, b737f61 |
+| line_clk insertion and skew | < 590 ps, 80 ps | 218.5 to 234.1 ps, skew 15.3 ps or less (SS) | measure-5, b737f61 |
+| static IR drop | 0.5% partition, 2.0% top | partition 0.476% at sign-off's workload; 0.689% VDD at the measure's activity of 0.2 (miss). Top 1.68% (11.76 mV, worst rail) at sign-off; VSS 1.760%, VDD 1.421% by the measure | signoff-4, 8cae379; measure-4, 2c9cb0b; signoff-top-3, measure-5, b737f61 |
+| SLVT share | 35% of cells or less | partition 3.9% (2,087 of 53,396), top 12.4% (9,582 of 77,539) | measure-4, 2c9cb0b; measure-5, b737f61 |
+| layers | M1-M6 partition, M1-M7 top, power M8-M9 | partition routed on M2-M6, top signals on M2-M7, straps on M8-M9 | signoff-4, 8cae379; signoff-top-3, b737f61 |
+| DRC | 0 | partition 0 (48 windows of the deck); top 0 (560 windows) | signoff-4, 8cae379; signoff-top-3, b737f61 |
 
 ## State
 
 The RTL is frozen at commit ac827ff (`runs/freeze.rst`): from there on, a change to the RTL needs a reason from a
-sign-off report, the design review or a failing test, and the landing check runs the coverage of both levels.
+sign-off report, the design review or a failing test, and the landing check runs the coverage of both levels. One
+change has been made since, with its reason in `runs/freeze.rst`: each partition's `scan_clk` pin is fed from its
+regional gate (commit 7f5d282, design review L-1).
 
-Both levels are synthesized, placed, clock-tree built, routed and streamed to GDS, and both are signed off: the
-partition by its whole run signoff-4 and the top (route-11) by its whole run signoff-top-2, each SIGNOFF PASS in
-both modes at every corner. Timing figures at the top are estimates, since the register file macro has a typical
-view only.
+Both levels are synthesized, placed, clock-tree built, routed and streamed to GDS. The partition is signed off by
+its whole run signoff-4 (commit 8cae379), SIGNOFF PASS in both modes at every corner. The top's latest whole run,
+signoff-top-3 on route-17 (commit b737f61), passed 28 checks in both modes at every corner and failed one, levels:
+the partition's run signoff-4 predates the change to `rtl/top/lupine_sar.sv` (the partition is tested where it
+stands in the top's bench), so it no longer counts. The last top run that passed whole is signoff-top-2 (route-11,
+commit 2f83db8). Timing figures at the top are estimates, since the register file macro has a typical view only.
 
-Open, each listed in `signoff/pending` with its figure (the project's own checks; sign-off has no open item):
+Open, listed in `signoff/pending` with its figure: the top's levels check (above), which needs a new whole run of
+the partition and then of the top; and the partition's static drop by the project's own measure at an input activity of 0.2, VDD 0.689% against 0.5% (0.476%
+at sign-off's workload). The partition's flow takes the M5 strap pitch as a setting: at 2.7 um (route-p1) the
+measure read 0.385%, but that layout changes the partition's views, so it waits for the next whole runs of both
+levels.
 
-- flat timing in shift mode: hold -517.7 ps (SS) and -206.5 ps (FF) on the D inputs of the partitions' line
-  registers, which scan_clk reaches through a net that repair buffered as data (measure-4; see the weaknesses below);
-- the partition's static drop by the project's own measure at an input activity of 0.2: VDD 0.689% against 0.5%
-  (0.476% at sign-off's workload).
-
-Decided in these runs: the framer outputs' shift-mode budget counts from scan_clk's edge at the pins, since their
-registers are clocked from the line clock pins. The lock check keeps pin timing to the locked limits, which bind
-these ports in the functional mode only, so the project's own shift-mode entry for them allows the minimum that
-this gives against the mean arrival, 0.6 ns, in `signoff/lupine_sar.toml`.
+Decided in these runs: the partitions' `scan_clk` pins hang on their regional gates, with their `core_clk` pins.
+Fed from the `scan_clk` port over a trunk of their own, the partitions' core to line paths and their line to core
+synchronizer paths could not both keep hold at the fast corner, since 5% OCV on the two unshared trunks took about
+25 ps from each side (route-14 to route-16). Flat timing of route-17 passes both modes at both corners.
 
 Known weaknesses, found in these runs and not yet mended:
 
 - The partition's flow extracts without via resistance, so its timing views are slightly optimistic against
   sign-off's extraction (the top's flow sets the platform's via resistances before it extracts).
-- The lockups behind the partitions' line clock chains (5 to 7) hang on the top's core tree. In shift mode that
-  tree reaches them well after the partitions' own scan clock, so each needs some 20 delay cells for hold, and
-  the functional-mode bound on that scan-only crossing is two core periods.
+- The partitions' views are written in the functional mode and clock the line registers from the line clock pins,
+  where scan_clk has no tree at this level. The top's shift-mode timing and repair therefore see those registers
+  some 300 ps ahead of their real path through the gate: the repair still puts some 20 delay cells before each
+  lockup behind a line clock chain (5 to 7), which flat timing shows are not needed, and the framer ports' shift
+  margins are judged by flat timing only.
 - The partition is 2.4 times the planned 22,000 cells even at the smallest channel count. Its storage (the
   ingress answer buffer of 16 chunks, the egress FIFO of 8 chunks and the tables) is sized in the specification
   and was not cut, so the outline and die are larger than the plan's. The routed partition keeps its 54.7%
   outline; 58% would narrow it to 155.52 um.
 - The band's registers behind the 629 synthesized clock gates leave routing with a tail that the tree builder's
-  estimate does not show; the ECO stage speeds the latest gates, and the window's end keeps 3.8 ps of margin
-  (route-11).
-- In shift mode each partition's line clock root takes its scan_clk pin, and neither tree builder treats that net
-  as a clock, so repair buffered it as data (route-7: 16 buffers, 985 ps at SS). The line registers are then
-  clocked some 690 ps after the core registers: shifting is unaffected, but a capture cycle on scan_clk misses
-  hold on the D inputs of the line registers. The flow's scan trunk (`SAR_SCAN_TRUNK=1`, route-12) brings that to
-  +36.5 ps (SS) and -10.5 ps (FF), but its layout missed setup by 0.7 ps at sign-off on partition 3's reset, whose
-  port-control register the placer left 350 um away. route-13 placed those drivers beside their pins (-2.5 ps at
-  FF in shift), but its ungated tree then ran past the window's end. Until a layout with the trunk passes, such
-  captures must be masked.
-- The configuration pad's rounds in the ECO stage read new pad cells without wires; route-11 reached its target,
-  route-12 stopped 16 ps short of it.
+  estimate does not show; the ECO stage speeds the latest gates, and the window's end keeps 10.6 ps of margin
+  (route-17).
+- The configuration pad's rounds in the ECO stage read new pad cells without wires, so they converge loosely;
+  route-17 ended with cfg_clk 20.6 ps ahead of the top's core registers at FF (limit 30 ps).
 - The partition's clock tree (171.8 to 193.2 ps) is judged against the plan's 210 ps share as an upper bound; a
   shorter tree is taken up by the top's trunk and pads.
 - `make signoff` has not been run end to end from a clean checkout. Its parts were run one by one on this
-  machine: both layouts from synthesis, each level's whole sign-off run and the project's measurements.
+  machine: both layouts from synthesis, each level's whole sign-off run and the project's measurements. A whole
+  run of both levels in series takes some five and a half hours.
 - The top's constraints source the sign-off command's own SDC helper (`/opt/signoff/sdc.tcl`), so the hand-off
   SDC needs that file beside it.
 
