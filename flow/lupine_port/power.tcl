@@ -8,8 +8,9 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Between M5 straps 5.4 um apart, a clock buffer's rail run gave 0.689% of drop (VDD) at an input activity of 0.2,
-# against the partition's share of 0.5%. At 2.7 um it gave 0.385% (route-p1, a trial not yet signed off).
-set m5_pitch [expr {[info exists ::env(STRAP_PITCH)] ? $::env(STRAP_PITCH) : 5.4}]
+# against the partition's share of 0.5%. At 2.7 um it gave 0.385% (route-p1), so 2.7 um is the pitch; STRAP_PITCH
+# overrides it for a trial.
+set m5_pitch [expr {[info exists ::env(STRAP_PITCH)] ? $::env(STRAP_PITCH) : 2.7}]
 
 # M1 and M2 rails under M5 and M6 straps; the top reaches the partition through its M6 pins
 define_pdn_grid -name core -pins M6
