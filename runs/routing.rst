@@ -360,3 +360,40 @@ tree's level-2 buffers, whose current the rails carried to straps up to 2.7 um a
 0 antenna), utilization 54.8% with 53,487 cells, and the flow's setup rose to +46.1 ps (SS, route-2 +28.3 ps),
 hold +10.8 ps (FF). Its timing views differ from route-2's, so the top must be built again on them, and both
 levels need whole sign-off runs.
+
+Partition route-3 and top route-18
+----------------------------------
+
+On a new machine, both levels were built again from the committed files by the Makefile's targets (``make synth``,
+``make route-port``, ``make route-sar``), at commit cfae041, which makes route-p1's strap pitch of 2.7 um the
+partition's default. Synthesis gave the same counts as before (41,727 cells in the partition, 33,292 at the top).
+
+route-3, the partition, came out as route-p1 did: setup +46.1 ps (SS), hold +10.8 ps (FF), 2 tracks over the
+adjusted capacity on 2 gcell edges at global route, no DRC, 12,084 um2 of cells in 22,045 um2 (54.8%, 53,487
+cells); 14 minutes at 8 threads with the landing check's placement steps running beside it.
+
+route-18, the top on route-3's views, took 27 minutes at 8 threads. The flow's last report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - Setup
+     - Hold
+   * - SS, functional
+     - +3.1 ps
+     - +32.6 ps
+   * - FF, functional
+     - +175.9 ps
+     - +14.0 ps
+   * - SS, shift
+     - +3,740.4 ps
+     - +32.6 ps
+   * - FF, shift
+     - +4,272.7 ps
+     - +14.0 ps
+
+Global route ended with 6,690 tracks over the adjusted capacity on 6,103 gcell edges, all with free tracks on the
+edge's other layers, and detailed routing with no DRC. Cells take 197,422 um2 (71%). The core tree reached the top's
+registers at 505.4 to 554.9 ps (SS) by the flow's own report. Sign-off's slack check alone (``--only slack,clocks``)
+read setup +10.1 ps (SS) and hold +12.9 ps (FF), and passed clocks (13 of 13).

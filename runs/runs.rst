@@ -377,3 +377,37 @@ figures use propagated clocks and extracted parasitics.
      - 0 (sign-off deck, 560 windows)
      - 71.0%, die 699.84 x 397.44 um
      - signoff
+   * - route-3
+     - lupine_port
+     - route-2's flow with the M5 straps 2.7 um apart by default, from synthesis on a new machine
+     - ac827ff (RTL), cfae041 (flow)
+     - +46.1 (flow)
+     - 0
+     - +10.8 (flow, FF)
+     - 2 tracks over the adjusted capacity on 2 gcell edges
+     - 0 (router)
+     - 12,084 um2 of cells, 54.8%, 53,487 cells, die 164.16 x 138.24 um
+     - routing
+   * - route-18
+     - lupine_sar
+     - route-17's flow on route-3's views, from synthesis
+     - 7f5d282 (RTL), cfae041 (flow)
+     - +3.1 (flow); +10.1 (sign-off's slack check alone)
+     - 0
+     - +14.0 (flow, FF); +12.9 (sign-off's slack check alone)
+     - 6,690 tracks over the adjusted capacity on 6,103 gcell edges
+     - 0 (router)
+     - 197,422 um2 of cells, 71%, die 699.84 x 397.44 um
+     - routing
+   * - signoff-5
+     - lupine_port
+     - whole sign-off run on route-3, both modes, every corner: 24 checks pass, power fails (the workload runs the
+       partition's scan_clk pin at the core clock's period) and ir cannot run without its power
+     - 7f5d282 (RTL), cfae041
+     - +54.2 (sign-off)
+     - 0
+     - +10.5 (sign-off, FF)
+     - 2 tracks over the adjusted capacity on 2 gcell edges (global route)
+     - 0 (sign-off deck)
+     - 12,010 um2 of cells, die 22,693 um2
+     - signoff

@@ -459,3 +459,102 @@ route-17, whose partitions take their ``scan_clk`` pins from their regional gate
 The shift-mode hold misses of measure-4 are gone. Each partition's line registers now take scan_clk through the
 same trunk and regional gate as its core registers, so the worst hold paths in shift mode are the partition's own,
 with the figures the partition has alone.
+
+Partition, signoff-5
+--------------------
+
+Layout route-3 (RTL of commit 7f5d282, straps 2.7 um apart), configuration of commit cfae041; 2 h 21 min at 8
+cores, on a new machine, with the top's layout route-18 and the project's measurements measure-6 running beside it.
+Excerpt of the command's output:
+
+::
+
+    PASS  lock, placement, size, design, structure, grid, parasitics, electrical, lvs, corners, slack (30 of 30)
+    PASS  crossings, equiv, coverage, bench (17 of 17), rtl, routing, exceptions, constrained, clocks (13 of 13)
+    PASS  sdc          22 of 22 items passed, 2816 s
+    PASS  drc          3 of 3 items passed, 4003 s
+            note: the deck ran on 48 of the die's 238 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 7750 s
+    PASS  gatesim      24 of 24 items passed, 7905 s
+    FAIL  power        4 of 5 items passed, 8459 s
+            fail period/scan_clk: the workload test=workload runs scan_clk at 0.8889 ns, and the mode func signs it
+            off at 10 ns; pass the bench that period in power.workload
+    ERROR ir           0 of 1 items passed, 8459 s
+            error run: the workload's power is not known (period/scan_clk: ...)
+    SIGNOFF FAIL lupine_port (not signed off): 24 passed; failed: power, ir; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults, record
+
+.. list-table:: Figures of signoff-5
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, worst of modes and corners
+     - +54.2 ps (functional, SS: rd_data[38] into the playout's word register)
+   * - hold slack, worst
+     - +10.5 ps (FF, both modes)
+   * - power (workload, typical corner)
+     - 13.15 mW, computed, though the check fails on the scan clock's period
+   * - coverage
+     - 99.8% of lines, 99.4% of branches (99.5% and 99.0% by the partition's own bench alone)
+   * - mutants
+     - 100% (30 of 30), 90.0% of control mutants (18 of 20)
+   * - clock slew, latency and skew
+     - 28.7 ps; 215.1 ps; 57.6 ps
+   * - cells
+     - 41,727 synthesized, 53,487 placed; 12,010 um2 of cells, 54.8%
+
+The failure comes from the change of commit 7f5d282: the top now feeds each partition's ``scan_clk`` pin from its
+regional gate, the net that feeds ``core_clk``, so in the top's bench, where the partition's workload runs, that pin
+toggles at the core clock's 0.8889 ns. The partition's functional constraints named no clock on that pin, and
+sign-off took the scan clock's 10 ns of the shift mode. signoff-4 ran before that change, and signoff-top-3 passed
+power at the top, whose own ``scan_clk`` port keeps its 10 ns. In the functional mode, ``scan_clk`` reaches only the
+scan input of the line clock root's mux, which ``scan_mode`` held at 0 keeps on ``line_clk``.
+
+Project's measurements, measure-6
+---------------------------------
+
+``make -k measure control-outputs MEASURE_STAGE=final MEASURE_THREADS=2``, scripts and flow of commit cfae041, beside
+signoff-5. The partition is route-3 and the top route-18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Verdict
+     - Figures
+   * - scan shift, partition and top
+     - pass
+     - 8 chains each
+   * - clock report, top, SS
+     - pass
+     - core_clk 505.0 to 554.7 ps over 126,214 sinks, skew 49.7 ps, 21.3 ps in each partition; trunk 349.2 to
+       365.1 ps (15.9 ps); cfg_clk +13.5 ps from core_clk's mean of 524.5 ps; line clocks 219.9 to 236.0 ps, skew
+       16.0 ps
+   * - clock report, top, FF
+     - pass
+     - cfg_clk -21.8 ps from core_clk's mean of 349.6 ps; trunk 238.8 to 252.2 ps (13.4 ps); skew 47.3 ps
+   * - flat timing, functional, SS and FF
+     - pass
+     - setup +10.2 ps (SS, the configuration bus into partition 3's CSR write data), hold +32.6 ps (SS) and
+       +10.8 ps (FF)
+   * - flat timing, shift mode, SS and FF
+     - pass
+     - hold +32.6 ps (SS) and +9.6 ps (FF); the worst at FF crosses a partition's boundary (``lrx1_data[13]`` into
+       its line register); setup +3,509.5 ps
+   * - measures, partition
+     - pass
+     - utilization 54.8%, SLVT 3.8% of 53,487 cells, static drop VDD 0.385%, VSS 0.357% (limit 0.5%)
+   * - measures, top
+     - pass
+     - channels 10.37 um at most, SLVT 11.0% of 75,896 cells, static drop VDD 1.426%, VSS 1.767% (limit 2.0%)
+   * - four-state run of the top
+     - pass
+     - no control output unknown after reset, with no port provisioned and with all provisioned
+   * - fault targets
+     - pass
+     - each bad input failed for its own cause: a chain with a broken link, 8 registers with no clock edge,
+       95,752 drivers without parasitics, a feed point on no strap
+
+With the partition's straps 2.7 um apart, its static drop at the measure's activity of 0.2 meets the 0.5% share, and
+the project's measures have no miss.

@@ -16,37 +16,37 @@ The specification, the interface, the design review and the integration notes ar
 Figures that rest on the register file macro's typical-only timing model (every top-level timing figure) are
 estimates. Every figure names its run (see `runs/runs.rst`, `runs/routing.rst` and `runs/signoff.rst`) and the
 commit it came from. Slack is at the slow corner (SS) in the functional mode unless stated, with 5% OCV. The
-project's own measurements (`make measure`, run measure-5) read route-2 of the partition and route-17 of the top;
-the partition's tree and utilization figures are measure-3's, on the same partition layout.
+project's own measurements (`make measure`, run measure-6) read route-3 of the partition and route-18 of the top.
+The top's sign-off figures are signoff-top-3's, on route-17 and the partition's earlier layout route-2.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks, both modes, every corner | signoff-4, 8cae379 |
+| sign-off, partition | SIGNOFF PASS | 24 of 26 checks pass; power fails (the top's bench runs the partition's scan_clk pin at the core clock's period since 7f5d282) and ir cannot run without it; last SIGNOFF PASS signoff-4 (route-2, 8cae379) | signoff-5, cfae041 |
 | sign-off, top | SIGNOFF PASS | 28 of 29 checks pass; levels fails (the partition's run predates the RTL change of 7f5d282); last SIGNOFF PASS signoff-top-2 (route-11, 2f83db8) | signoff-top-3, b737f61 |
-| core clock, partition | 888.9 ps | setup +35.1 ps | signoff-4, 8cae379 |
-| hold, partition | 0 ps | +10.1 ps (FF), both modes | signoff-4, 8cae379 |
+| core clock, partition | 888.9 ps | setup +54.2 ps | signoff-5, cfae041 |
+| hold, partition | 0 ps | +10.5 ps (FF), both modes | signoff-5, cfae041 |
 | core clock, top | 888.9 ps | setup +5.1 ps (estimate) | signoff-top-3, b737f61 |
 | hold, top | 0 ps | +13.1 ps (FF), both modes (estimate) | signoff-top-3, b737f61 |
 | port throughput (lowest port, either direction) | >= 104.7 Gb/s | 104.79 Gb/s, no chunk lost, no AIS | signoff-top-3, b737f61 |
-| testbench runs | 12 of 12 | every run passes in RTL and on both netlists of each level (bench items 17 of 17 and 25 of 25, gate-level 24 of 24 at each level) | signoff-4, 8cae379; signoff-top-3, b737f61 |
-| mutants | 26 of 30, 14 of 20 control | partition 100% (30 of 30) with its own bench, 96.7% by the top's bench alone, 90.0% of control; top 90.0% (27 of 30), 90.0% of control | signoff-4, 8cae379; signoff-top-3, b737f61 |
-| coverage | 90% lines and branches | partition 99.8% lines, 99.4% branches; top 99.4% lines, 98.6% branches | signoff-4, 8cae379; signoff-top-3, b737f61 |
-| partition cells | about 22,000 | 41,727 synthesized at CHANNELS = 16, 53,396 placed and routed | signoff-4, 8cae379 |
-| top's own cells | about 20,000 | 33,292 synthesized, 77,539 placed | signoff-top-3; measure-5, b737f61 |
-| partition utilization | 58% routed | 54.7% (die 164.16 x 138.24 um) | signoff-4; measure-3, e9207da |
-| channels between partitions | 12 um or less | 8.64 to 10.37 um | measure-5, b737f61 |
-| die outline | about 1.6:1 | 699.84 x 397.44 um, 1.76:1 | route-17, ec8ce2f |
-| core_clk insertion to every flop and macro | 460 to 560 ps | 495.3 to 549.4 ps (SS) over 126,214 sinks | measure-5, b737f61 |
-| trunk arrival at the eight partition clock pins | 25 ps | 347.4 to 354.9 ps, 7.5 ps (SS); 5.8 ps (FF) | measure-5, b737f61 |
-| core_clk skew | 100 ps block, 80 ps partition | 54.1 ps block, 21.4 ps within each partition (SS) | measure-5, b737f61 |
-| cfg_clk against core_clk's mean insertion | 30 ps | +3.0 ps (SS), -25.6 ps (FF) | measure-5, b737f61 |
-| partition tree | 210 ps, skew 60 ps | 171.8 to 193.2 ps, skew 21.4 ps (SS) | measure-3, e9207da |
-| flat timing across the hierarchy, both modes | no miss | setup +6.9 ps (SS), hold +10.7 ps (FF) in both modes; worst across a partition boundary +13.2 ps (FF, shift) | measure-5, b737f61 |
-| line_clk insertion and skew | < 590 ps, 80 ps | 218.5 to 234.1 ps, skew 15.3 ps or less (SS) | measure-5, b737f61 |
-| static IR drop | 0.5% partition, 2.0% top | partition 0.476% at sign-off's workload; 0.689% VDD at the measure's activity of 0.2 (miss). Top 1.68% (11.76 mV, worst rail) at sign-off; VSS 1.760%, VDD 1.421% by the measure | signoff-4, 8cae379; measure-4, 2c9cb0b; signoff-top-3, measure-5, b737f61 |
-| SLVT share | 35% of cells or less | partition 3.9% (2,087 of 53,396), top 12.4% (9,582 of 77,539) | measure-4, 2c9cb0b; measure-5, b737f61 |
-| layers | M1-M6 partition, M1-M7 top, power M8-M9 | partition routed on M2-M6, top signals on M2-M7, straps on M8-M9 | signoff-4, 8cae379; signoff-top-3, b737f61 |
-| DRC | 0 | partition 0 (48 windows of the deck); top 0 (560 windows) | signoff-4, 8cae379; signoff-top-3, b737f61 |
+| testbench runs | 12 of 12 | every run passes in RTL and on both netlists of each level (bench items 17 of 17 and 25 of 25, gate-level 24 of 24 at each level) | signoff-5, cfae041; signoff-top-3, b737f61 |
+| mutants | 26 of 30, 14 of 20 control | partition 100% (30 of 30) with its own bench, 96.7% by the top's bench alone, 90.0% of control; top 90.0% (27 of 30), 90.0% of control | signoff-5, cfae041; signoff-top-3, b737f61 |
+| coverage | 90% lines and branches | partition 99.8% lines, 99.4% branches; top 99.4% lines, 98.6% branches | signoff-5, cfae041; signoff-top-3, b737f61 |
+| partition cells | about 22,000 | 41,727 synthesized at CHANNELS = 16, 53,487 placed and routed | signoff-5, cfae041 |
+| top's own cells | about 20,000 | 33,292 synthesized, 75,896 placed | signoff-top-3, b737f61; measure-6, cfae041 |
+| partition utilization | 58% routed | 54.8% (die 164.16 x 138.24 um) | signoff-5; measure-6, cfae041 |
+| channels between partitions | 12 um or less | 10.37 um at most | measure-6, cfae041 |
+| die outline | about 1.6:1 | 699.84 x 397.44 um, 1.76:1 | route-18, cfae041 |
+| core_clk insertion to every flop and macro | 460 to 560 ps | 505.0 to 554.7 ps (SS) over 126,214 sinks | measure-6, cfae041 |
+| trunk arrival at the eight partition clock pins | 25 ps | 349.2 to 365.1 ps, 15.9 ps (SS); 13.4 ps (FF) | measure-6, cfae041 |
+| core_clk skew | 100 ps block, 80 ps partition | 49.7 ps block, 21.3 ps within each partition (SS) | measure-6, cfae041 |
+| cfg_clk against core_clk's mean insertion | 30 ps | +13.5 ps (SS), -21.8 ps (FF) | measure-6, cfae041 |
+| partition tree | 210 ps, skew 60 ps | 172.4 to 193.7 ps, skew 21.3 ps (SS), by the flow's report | route-3, cfae041 |
+| flat timing across the hierarchy, both modes | no miss | setup +10.2 ps (SS); hold +10.8 ps (FF, functional), +9.6 ps (FF, shift, across a partition boundary) | measure-6, cfae041 |
+| line_clk insertion and skew | < 590 ps, 80 ps | 219.9 to 236.0 ps, skew 16.0 ps (SS) | measure-6, cfae041 |
+| static IR drop | 0.5% partition, 2.0% top | partition VDD 0.385%, VSS 0.357% by the measure at an activity of 0.2; sign-off's check did not run (signoff-5). Top 1.68% (11.76 mV, worst rail) at sign-off on route-17; VSS 1.767%, VDD 1.426% by the measure on route-18 | measure-6, signoff-5, cfae041; signoff-top-3, b737f61 |
+| SLVT share | 35% of cells or less | partition 3.8% (2,017 of 53,487), top 11.0% (8,336 of 75,896) | measure-6, cfae041 |
+| layers | M1-M6 partition, M1-M7 top, power M8-M9 | partition routed on M2-M6, top signals on M2-M7, straps on M8-M9 | signoff-5, cfae041; signoff-top-3, b737f61 |
+| DRC | 0 | partition 0 (48 windows of the deck); top 0 (560 windows) on route-17, 0 by the router on route-18 | signoff-5, cfae041; signoff-top-3, b737f61; route-18, cfae041 |
 
 ## State
 
@@ -55,23 +55,29 @@ sign-off report, the design review or a failing test, and the landing check runs
 change has been made since, with its reason in `runs/freeze.rst`: each partition's `scan_clk` pin is fed from its
 regional gate (commit 7f5d282, design review L-1).
 
-Both levels are synthesized, placed, clock-tree built, routed and streamed to GDS. The partition is signed off by
-its whole run signoff-4 (commit 8cae379), SIGNOFF PASS in both modes at every corner. The top's latest whole run,
-signoff-top-3 on route-17 (commit b737f61), passed 28 checks in both modes at every corner and failed one, levels:
-the partition's run signoff-4 predates the change to `rtl/top/lupine_sar.sv` (the partition is tested where it
-stands in the top's bench), so it no longer counts. The last top run that passed whole is signoff-top-2 (route-11,
-commit 2f83db8). Timing figures at the top are estimates, since the register file macro has a typical view only.
+Both levels are synthesized, placed, clock-tree built, routed and streamed to GDS, and were built again from the
+committed files on a new machine at commit cfae041: the partition as route-3, with its M5 straps 2.7 um apart, and
+the top on it as route-18. Neither level is signed off at this commit:
 
-Open, listed in `signoff/pending` with its figure: the top's levels check (above), which needs a new whole run of
-the partition and then of the top; and the partition's static drop by the project's own measure at an input activity of 0.2, VDD 0.689% against 0.5% (0.476%
-at sign-off's workload). The partition's flow takes the M5 strap pitch as a setting: at 2.7 um (route-p1) the
-measure read 0.385%, but that layout changes the partition's views, so it waits for the next whole runs of both
-levels.
+- The partition's whole run signoff-5 on route-3 passed 24 checks and failed power, and ir could not run without
+  power's result. Since commit 7f5d282 the top feeds each partition's `scan_clk` pin from its regional gate, so in
+  the top's bench, where the partition's workload runs, that pin toggles at the core clock's 0.8889 ns, and the
+  partition's functional constraints named no clock there. The partition's last SIGNOFF PASS is signoff-4 (route-2,
+  commit 8cae379), before that change.
+- The top's latest whole run, signoff-top-3 on route-17 (commit b737f61), passed 28 checks and failed levels, since
+  no whole run of the partition has passed on the RTL of 7f5d282. The last top run that passed whole is
+  signoff-top-2 (route-11, commit 2f83db8). route-18 has had sign-off's slack and clocks checks alone (setup
+  +10.1 ps, hold +12.9 ps at FF, both pass), and no whole run.
+
+Timing figures at the top are estimates, since the register file macro has a typical view only. The three open
+sign-off items are in `signoff/pending` with their figures; the project's own measurements (measure-6) have no
+miss, the partition's static drop now 0.385% against its 0.5% share.
 
 Decided in these runs: the partitions' `scan_clk` pins hang on their regional gates, with their `core_clk` pins.
 Fed from the `scan_clk` port over a trunk of their own, the partitions' core to line paths and their line to core
 synchronizer paths could not both keep hold at the fast corner, since 5% OCV on the two unshared trunks took about
-25 ps from each side (route-14 to route-16). Flat timing of route-17 passes both modes at both corners.
+25 ps from each side (route-14 to route-16). Flat timing of route-17 and route-18 passes both modes at both
+corners. The partition's M5 straps stand 2.7 um apart (route-p1, route-3), for its static drop.
 
 Known weaknesses, found in these runs and not yet mended:
 
@@ -84,18 +90,20 @@ Known weaknesses, found in these runs and not yet mended:
   margins are judged by flat timing only.
 - The partition is 2.4 times the planned 22,000 cells even at the smallest channel count. Its storage (the
   ingress answer buffer of 16 chunks, the egress FIFO of 8 chunks and the tables) is sized in the specification
-  and was not cut, so the outline and die are larger than the plan's. The routed partition keeps its 54.7%
+  and was not cut, so the outline and die are larger than the plan's. The routed partition keeps its 54.8%
   outline; 58% would narrow it to 155.52 um.
 - The band's registers behind the 629 synthesized clock gates leave routing with a tail that the tree builder's
-  estimate does not show; the ECO stage speeds the latest gates, and the window's end keeps 10.6 ps of margin
-  (route-17).
+  estimate does not show; the ECO stage speeds the latest gates, and the window's end keeps 5.3 ps of margin
+  (554.7 ps at SS, route-18).
 - The configuration pad's rounds in the ECO stage read new pad cells without wires, so they converge loosely;
-  route-17 ended with cfg_clk 20.6 ps ahead of the top's core registers at FF (limit 30 ps).
-- The partition's clock tree (171.8 to 193.2 ps) is judged against the plan's 210 ps share as an upper bound; a
+  route-18 ended with cfg_clk 21.8 ps ahead of core_clk's mean insertion at FF (limit 30 ps).
+- The partition's clock tree (172.4 to 193.7 ps, route-3) is judged against the plan's 210 ps share as an upper bound; a
   shorter tree is taken up by the top's trunk and pads.
-- `make signoff` has not been run end to end from a clean checkout. Its parts were run one by one on this
-  machine: both layouts from synthesis, each level's whole sign-off run and the project's measurements. A whole
-  run of both levels in series takes some five and a half hours.
+- `make signoff` has not been run end to end in one command. On a new machine, its parts were run from the
+  committed files one by one: synthesis, both layouts, the partition's whole run and the project's measurements;
+  the top's whole run on route-18 was not run. A whole run of both levels in series takes some five hours.
+- The partition's own sign-off run reads its workload from the top's bench, so any change to the top's RTL makes a
+  passed partition run stale for the top's levels check; each such change costs a whole run of both levels.
 - The top's constraints source the sign-off command's own SDC helper (`/opt/signoff/sdc.tcl`), so the hand-off
   SDC needs that file beside it.
 
