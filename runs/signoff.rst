@@ -558,3 +558,16 @@ signoff-5. The partition is route-3 and the top route-18.
 
 With the partition's straps 2.7 um apart, its static drop at the measure's activity of 0.2 meets the 0.5% share, and
 the project's measures have no miss.
+
+Checks alone after signoff-5
+----------------------------
+
+Runs of single checks with their own output folders, not sign-off runs:
+
+- The partition's power check on route-3, with a copy of the functional constraints whose ``create_clock`` for
+  core_clk names the ``scan_clk`` port too (the pin carries the core clock in that mode since commit 7f5d282):
+  PASS, 5 of 5 items, 13.15 mW. The same copy passed sdc (22 of 22), clocks, constrained, exceptions and slack
+  (30 of 30). The committed constraints do not have this change yet: it changes the partition's flow input, so it
+  needs a new layout and whole runs of both levels, which were not run.
+- The top's power and ir checks on route-18: ir PASS, VSS 1.663% (11.6 mV) and VDD 1.558% (10.9 mV), both at
+  bank 5's upper macro.
