@@ -1,5 +1,6 @@
-# core clock, from the top's regional gate
-create_clock -name core_clk -period 888.9 [get_ports core_clk]
+# core clock, from the top's regional gate; the top feeds the scan_clk port
+# from the same gate, so in functional mode that port carries the core clock
+create_clock -name core_clk -period 888.9 [get_ports {core_clk scan_clk}]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
