@@ -1,6 +1,12 @@
-# core clock, from the top's regional gate; the top feeds the scan_clk port
-# from the same gate, so in functional mode that port carries the core clock
-create_clock -name core_clk -period 888.9 [get_ports {core_clk scan_clk}]
+# core clock, from the top's regional gate. The top feeds the scan_clk port from the same gate, so in functional mode
+# that port carries the core clock too. Synthesis (::synthesis set) takes the core_clk port alone: it does not stop a
+# clock at the line clock mux that scan_mode holds, and with the core clock on scan_clk the line registers, clocked
+# by both, lost their clock gates (54,232 cells against 41,727, with the same 22,487 registers).
+if {[info exists ::synthesis]} {
+  create_clock -name core_clk -period 888.9 [get_ports core_clk]
+} else {
+  create_clock -name core_clk -period 888.9 [get_ports {core_clk scan_clk}]
+}
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
