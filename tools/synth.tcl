@@ -28,6 +28,8 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# the constraints leave out what synthesis cannot read as sign-off does (see the partition's core clock)
+set ::synthesis 1
 read_sdc -read_dir $env(SYN_SDC_DIR) $env(SYN_SDC)
 
 # port budgets count from the registers' mean clock arrival, as sign-off times them, so the estimate must not
