@@ -397,3 +397,27 @@ Global route ended with 6,690 tracks over the adjusted capacity on 6,103 gcell e
 edge's other layers, and detailed routing with no DRC. Cells take 197,422 um2 (71%). The core tree reached the top's
 registers at 505.4 to 554.9 ps (SS) by the flow's own report. Sign-off's slack check alone (``--only slack,clocks``)
 read setup +10.1 ps (SS) and hold +12.9 ps (FF), and passed clocks (13 of 13).
+
+Partition route-4 and top route-19: the core clock on the scan_clk port reaches synthesis
+-----------------------------------------------------------------------------------------
+
+Commit 1e1f4dd names the core clock on the partition's ``scan_clk`` port as well as on ``core_clk`` in the functional
+constraints, since the top feeds both pins from the regional gate and sign-off's power check (signoff-5) read the
+shift period there. Both levels were built again from synthesis on a new machine.
+
+Synthesis read the same constraints, and it does not stop a clock at the line clock mux that ``scan_mode`` holds at
+0. With the core clock on ``scan_clk`` the line registers were clocked by both clocks, and lost their clock gates:
+921 gates for 14,000 bits against 1,418 for 20,267, and 54,232 cells against 41,727, with the same 22,487 registers.
+The partition's die grew to 171.07 x 146.88 um (route-4: setup +28.9 ps SS, hold +12.0 ps FF by the flow, 12,850
+um2 of cells at 53%, 1 track over the adjusted capacity, no DRC), and the top's to 727.49 x 414.72 um.
+
+route-19, the top on route-4's views, ended at setup -47.9 ps (SS, 49 endpoints, -615.2 ps in all) by the flow.
+Timed from its final layout, every partition's worst input was ``frx_data[32]`` (-12.5 to -45.5 ps): inside the
+partition that input crosses the block through a 2x buffer and a 1x inverter (294 ps at SS, +29.8 ps against its
+own budget), and at the top the partitions' clock pins arrived 340.2 to 381.2 ps (SS, spread 41.0 ps against the
+25 ps target), the eastern four earliest, since the routed west H-tree branches took 23 and 19 um more wire than
+the eastern ones. The band's registers reached 546.6 to 609.8 ps. The top was not signed off.
+
+Decided: synthesis takes the core clock on the ``core_clk`` port alone (commits 987b837 and 4d96358), which gives
+41,727 cells again; the flow and sign-off keep it on both ports. The partition's whole run signoff-6 on route-4 was
+stopped when the layout it judged was replaced (see the sign-off record).

@@ -411,3 +411,25 @@ figures use propagated clocks and extracted parasitics.
      - 0 (sign-off deck)
      - 12,010 um2 of cells, die 22,693 um2
      - signoff
+   * - route-4
+     - lupine_port
+     - route-3's flow with the core clock also on the scan_clk port in the functional constraints
+     - 1e1f4dd
+     - +28.9 (flow)
+     - 0
+     - +12.0 (flow, FF)
+     - 1 track over the adjusted capacity on 1 gcell edge
+     - 0 (router)
+     - 12,850 um2 of cells, 53%, 54,232 cells synthesized, die 171.07 x 146.88 um
+     - routing
+   * - route-19
+     - lupine_sar
+     - the top on route-4's views, from synthesis
+     - 1e1f4dd
+     - -47.9 (flow)
+     - -615.2 (flow)
+     - +15.7 (flow, FF)
+     - 5,250 tracks over the adjusted capacity on 4,836 gcell edges
+     - 0 (router)
+     - 216,953 um2 of cells, 72%, die 727.49 x 414.72 um
+     - routing
