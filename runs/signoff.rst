@@ -578,7 +578,7 @@ Partition, signoff-6 (stopped)
 Layout route-4 (commit 1e1f4dd, the core clock on the ``scan_clk`` port in the functional constraints, read by
 synthesis too), ``signoff run signoff/lupine_port.toml --record -j 8``. It was stopped after 1 h 21 min, during
 power, once route-4 was replaced (its synthesis had lost the line registers' clock gates; see the routing record).
-Until then 25 checks had passed: lock, placement, size, structure, design, grid, crossings, equiv, lvs, coverage,
+Until then 24 checks had passed: lock, placement, size, structure, design, grid, crossings, equiv, lvs, coverage,
 rtl, electrical, parasitics, corners, slack (30 of 30), bench (17 of 17), routing, drc, exceptions, constrained,
 clocks (13 of 13), sdc (22 of 22), mutants and gatesim (24 of 24). power and ir did not finish, so the run has no
 verdict.
