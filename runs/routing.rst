@@ -421,3 +421,43 @@ the eastern ones. The band's registers reached 546.6 to 609.8 ps. The top was no
 Decided: synthesis takes the core clock on the ``core_clk`` port alone (commits 987b837 and 4d96358), which gives
 41,727 cells again; the flow and sign-off keep it on both ports. The partition's whole run signoff-6 on route-4 was
 stopped when the layout it judged was replaced (see the sign-off record).
+
+Partition route-5 and top route-20
+----------------------------------
+
+Both levels were built again from synthesis at commit 4d96358 by the Makefile's targets, the partition in a
+folder of its own while signoff-6 still ran, then moved into ``build/``. Synthesis gave 41,727 cells in the
+partition again, and 33,316 at the top.
+
+route-5, the partition, took about 15 minutes at 8 threads: setup +12.6 ps (SS) and hold +10.6 ps (FF) by the
+flow's last report, 5 tracks over the adjusted capacity on 5 gcell edges at global route, no DRC, 12,155 um2 of
+cells at 55% in a die of 164.16 x 138.24 um. Its worst path is internal, from the receive path's shifted cell word
+through an adder chain to ``follow_delta_check[15]``, with 43.5 ps of clock skew against it. route-3 had +46.1 ps:
+the flow now times the core clock on ``scan_clk`` too, and its timing-driven steps took other ways.
+
+route-20, the top on route-5's views, took 17 minutes at 8 threads. The flow's last report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - Setup
+     - Hold
+   * - SS, functional
+     - +0.5 ps
+     - +44.0 ps
+   * - FF, functional
+     - +184.2 ps
+     - +16.2 ps
+   * - SS, shift
+     - +3,646.8 ps
+     - +38.2 ps
+   * - FF, shift
+     - +4,236.4 ps
+     - +16.2 ps
+
+Global route ended with 8,509 tracks over the adjusted capacity on 7,755 gcell edges, all with free tracks on the
+edge's other layers, and detailed routing with no DRC. Cells take 197,511 um2 (71%). By the flow's clock report at
+SS the trunk reached the partitions' clock pins at 339.7 to 363.6 ps (spread 23.9 ps), the partitions' registers
+510.3 to 534.3 ps and the band's 520.2 to 546.2 ps. Sign-off's slack check alone (``--only slack,clocks``, its own
+output folder) passed 36 of 36.

@@ -433,3 +433,25 @@ figures use propagated clocks and extracted parasitics.
      - 0 (router)
      - 216,953 um2 of cells, 72%, die 727.49 x 414.72 um
      - routing
+   * - route-5
+     - lupine_port
+     - route-4's flow, synthesis with the core clock on core_clk alone
+     - 4d96358
+     - +12.6 (flow)
+     - 0
+     - +10.6 (flow, FF)
+     - 5 tracks over the adjusted capacity on 5 gcell edges
+     - 0 (router)
+     - 12,155 um2 of cells, 55%, 41,727 cells synthesized, die 164.16 x 138.24 um
+     - routing
+   * - route-20
+     - lupine_sar
+     - the top on route-5's views, from synthesis
+     - 4d96358
+     - +0.5 (flow); sign-off's slack check alone passed (36 of 36)
+     - 0
+     - +16.2 (flow, FF)
+     - 8,509 tracks over the adjusted capacity on 7,755 gcell edges
+     - 0 (router)
+     - 197,511 um2 of cells, 71%, 33,316 cells synthesized, die 699.84 x 397.44 um
+     - routing

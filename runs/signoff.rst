@@ -582,3 +582,55 @@ Until then 24 checks had passed: lock, placement, size, structure, design, grid,
 rtl, electrical, parasitics, corners, slack (30 of 30), bench (17 of 17), routing, drc, exceptions, constrained,
 clocks (13 of 13), sdc (22 of 22), mutants and gatesim (24 of 24). power and ir did not finish, so the run has no
 verdict.
+
+Partition, signoff-7
+--------------------
+
+Layout route-5 (commit 4d96358: the core clock on ``core_clk`` and ``scan_clk`` in the functional constraints, on
+``core_clk`` alone in synthesis), ``signoff run signoff/lupine_port.toml --record -j 10``; 2 h 15 min, with the top's
+layout route-20, a slack and clocks run of the top and the project's measurements beside it. Excerpt of the
+command's output:
+
+::
+
+    PASS  lock, placement, size, structure, design, grid, equiv, parasitics, electrical, corners, slack (30 of 30)
+    PASS  crossings, lvs, rtl, coverage, bench (17 of 17), routing, exceptions, constrained, clocks (13 of 13)
+    PASS  sdc          22 of 22 items passed, 1951 s
+    PASS  drc          3 of 3 items passed, 2042 s
+            note: the deck ran on 48 of the die's 238 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 2264 s
+    PASS  gatesim      24 of 24 items passed, 7171 s
+    FAIL  power        5 of 6 items passed, 7888 s
+            fail pending/*: nothing fails under the pending row lupine_port:power: remove the row
+    FAIL  ir           2 of 3 items passed, 8090 s
+            fail pending/*: nothing fails under the pending row lupine_port:ir: remove the row
+    SIGNOFF FAIL lupine_port (not signed off): 24 passed; failed: power, ir; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults, record
+
+.. list-table:: Figures of signoff-7
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, worst of modes and corners
+     - +16.1 ps (functional, SS: the receive path's shifted cell word into ``follow_delta_check[15]``)
+   * - hold slack, worst
+     - +9.9 ps (FF, both modes, a scan path between two receive counters)
+   * - power (workload, typical corner)
+     - 13.28 mW; the workload runs core_clk and scan_clk at 0.8889 ns and line_clk at 1.2214 ns, as the functional
+       mode signs them off
+   * - static IR drop
+     - VDD 0.227% (1.59 mV), VSS 0.230% (1.61 mV), limit 0.5%
+   * - coverage
+     - 99.8% of lines, 99.4% of branches
+   * - mutants
+     - 100%, 90.0% of control mutants
+   * - clock slew, latency and skew
+     - 26.4 ps; 294.2 ps (line clock); 86.3 ps
+   * - cells
+     - 41,727 synthesized, 53,978 placed; 12,081 um2 of cells, 55.1%
+
+Every check that judges the design passed: power and ir passed each of their own items, and failed only on the
+rows for them that ``signoff/pending`` still listed from signoff-5, since sign-off fails a pending row under which
+nothing fails. The rows were removed after the run. The run is no SIGNOFF PASS, and the partition needs a whole run
+again; the top's levels check cannot pass before it.
