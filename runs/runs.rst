@@ -455,3 +455,15 @@ figures use propagated clocks and extracted parasitics.
      - 0 (router)
      - 197,511 um2 of cells, 71%, 33,316 cells synthesized, die 699.84 x 397.44 um
      - routing
+   * - signoff-7
+     - lupine_port
+     - whole sign-off run on route-5, both modes, every corner: every check passes its own items; power and ir fail
+       only on their rows still listed in signoff/pending
+     - 4d96358
+     - +16.1 (sign-off)
+     - 0
+     - +9.9 (sign-off, FF)
+     - 5 tracks over the adjusted capacity on 5 gcell edges (global route)
+     - 0 (sign-off deck)
+     - 12,081 um2 of cells, die 22,693 um2
+     - signoff

@@ -559,6 +559,62 @@ signoff-5. The partition is route-3 and the top route-18.
 With the partition's straps 2.7 um apart, its static drop at the measure's activity of 0.2 meets the 0.5% share, and
 the project's measures have no miss.
 
+Project's measurements, measure-7
+---------------------------------
+
+``make -k measure control-outputs MEASURE_STAGE=final MEASURE_THREADS=2``, scripts and flow of commit 4d96358,
+beside signoff-7. The partition is route-5 and the top route-20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Verdict
+     - Figures
+   * - scan shift, partition and top
+     - pass
+     - 8 chains each
+   * - clock report, top, SS
+     - pass
+     - core_clk 497.6 to 546.1 ps over 126,214 sinks, skew 48.5 ps, 21.1 ps in each partition; trunk 342.6 to
+       366.5 ps (23.9 ps); cfg_clk +25.1 ps from core_clk's mean of 520.7 ps; line clocks 287.9 to 300.5 ps, skew
+       12.2 ps
+   * - clock report, top, FF
+     - pass
+     - cfg_clk -14.2 ps from core_clk's mean of 345.4 ps; trunk 232.4 to 252.8 ps (20.4 ps); skew 41.0 ps
+   * - flat timing, functional, SS
+     - fail
+     - setup -84.6 ps on 3 endpoints (-145.3 ps in all), each a scan path from a top lockup latch on the core clock
+       into a partition's line clock chain: ``scan_lockup_7_0`` into partition 0's ``beat_value[99]`` scan input
+       (-84.6 ps), ``scan_lockup_6_0`` into partition 0 (-31.8 ps), ``scan_lockup_u_port5_29`` into partition 4
+       (-29.0 ps), against the one core period that the top's constraints set on every chain input; the worst
+       other path +4.9 ps (partition 5's ``frx_credit`` to its port); hold +36.1 ps
+   * - flat timing, functional, FF
+     - pass
+     - setup +182.8 ps, hold +10.6 ps
+   * - flat timing, shift mode, SS and FF
+     - pass
+     - setup +3,965.1 ps; hold +23.1 ps (SS) and +6.3 ps (FF), the worst at FF across partition 7's boundary
+       (``ftx_data[115]`` to its port)
+   * - measures, partition
+     - pass
+     - utilization 55.1%, SLVT 3.1% of 53,978 cells, static drop VDD 0.280%, VSS 0.262% (limit 0.5%)
+   * - measures, top
+     - pass
+     - channels 10.37 um at most, SLVT 14.0% of 77,184 cells, static drop VDD 1.545%, VSS 1.913% (limit 2.0%)
+   * - four-state run of the top
+     - pass
+     - no control output unknown after reset, with no port provisioned and with all provisioned
+   * - fault targets
+     - pass
+     - each bad input failed for its own cause: a chain with a broken link, 8 registers with no clock edge,
+       99,656 drivers without parasitics, a feed point on no strap
+
+The one miss is the bound on the chain inputs in functional mode. On the worst path the top's wire from the lockup
+latch to partition 0's chain input takes 13 buffers and 517 ps after the latch's own 68 ps, and inside the partition
+its input buffer, two inverters and seven delay cells, which shift mode's hold put there, another 370 ps. Sign-off's slack check of the top, which reads the partition's timing
+views and not its netlist, passed these paths. They carry data only while scan_en shifts, where they pass by 3.97 ns.
+
 Checks alone after signoff-5
 ----------------------------
 

@@ -93,15 +93,27 @@ Known weaknesses, found in these runs and not yet mended:
   and was not cut, so the outline and die are larger than the plan's. The routed partition keeps its 54.8%
   outline; 58% would narrow it to 155.52 um.
 - The band's registers behind the 629 synthesized clock gates leave routing with a tail that the tree builder's
-  estimate does not show; the ECO stage speeds the latest gates, and the window's end keeps 5.3 ps of margin
-  (554.7 ps at SS, route-18).
+  estimate does not show; the ECO stage speeds the latest gates, and the window's end keeps 13.9 ps of margin
+  (546.1 ps at SS, route-20).
 - The configuration pad's rounds in the ECO stage read new pad cells without wires, so they converge loosely;
-  route-18 ended with cfg_clk 21.8 ps ahead of core_clk's mean insertion at FF (limit 30 ps).
-- The partition's clock tree (172.4 to 193.7 ps, route-3) is judged against the plan's 210 ps share as an upper bound; a
+  route-20 ended with cfg_clk 25.1 ps after core_clk's mean insertion at SS (limit 30 ps).
+- The partition's clock tree (175.4 to 196.5 ps, route-5) is judged against the plan's 210 ps share as an upper bound; a
   shorter tree is taken up by the top's trunk and pads.
 - `make signoff` has not been run end to end in one command. On a new machine, its parts were run from the
-  committed files one by one: synthesis, both layouts, the partition's whole run and the project's measurements;
-  the top's whole run on route-18 was not run. A whole run of both levels in series takes some five hours.
+  committed files one by one at commit 4d96358: synthesis, both layouts, both whole runs and the project's
+  measurements. A whole run of both levels in series takes some four and a half hours.
+- The post-route trunk has no balancing step of its own: the ECO stage pads the top's regions to the partitions'
+  mean, but not the partitions' branches against each other. route-20's trunk spread is 23.9 ps at SS against the
+  25 ps target; on route-19's larger floorplan the routed west branches took 42 um more wire and the spread was
+  41.0 ps.
+- Synthesis reads the partition's functional constraints with the core clock on `core_clk` alone, where the layout
+  flow and sign-off have it on `scan_clk` too (`::synthesis`), since synthesis does not stop a clock at a mux held by
+  case analysis.
+- Flat timing in functional mode misses the one core period that the top's constraints set on every partition chain
+  input, by up to 84.6 ps on three chain inputs of the line clock chains (measure-7), while sign-off's slack check,
+  which reads the partition's timing views, passes them. The long top wires from the lockup latches to those pins
+  and the partition's shift-mode hold cells behind them add up past the bound; the paths carry data only in shift
+  mode, where they pass by 3.97 ns.
 - The partition's own sign-off run reads its workload from the top's bench, so any change to the top's RTL makes a
   passed partition run stale for the top's levels check; each such change costs a whole run of both levels.
 - The top's constraints source the sign-off command's own SDC helper (`/opt/signoff/sdc.tcl`), so the hand-off
