@@ -16,37 +16,37 @@ The specification, the interface, the design review and the integration notes ar
 Figures that rest on the register file macro's typical-only timing model (every top-level timing figure) are
 estimates. Every figure names its run (see `runs/runs.rst`, `runs/routing.rst` and `runs/signoff.rst`) and the
 commit it came from. Slack is at the slow corner (SS) in the functional mode unless stated, with 5% OCV. The
-project's own measurements (`make measure`, run measure-6) read route-3 of the partition and route-18 of the top.
-The top's sign-off figures are signoff-top-3's, on route-17 and the partition's earlier layout route-2.
+latest full build is at commit 4d96358: the partition's layout route-5 with its whole run signoff-7, the top's
+layout route-20 with its whole run signoff-top-4, and the project's own measurements (`make measure`) measure-7 on both.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | 24 of 26 checks pass; power fails (the top's bench runs the partition's scan_clk pin at the core clock's period since 7f5d282) and ir cannot run without it; last SIGNOFF PASS signoff-4 (route-2, 8cae379) | signoff-5, cfae041 |
-| sign-off, top | SIGNOFF PASS | 28 of 29 checks pass; levels fails (the partition's run predates the RTL change of 7f5d282); last SIGNOFF PASS signoff-top-2 (route-11, 2f83db8) | signoff-top-3, b737f61 |
-| core clock, partition | 888.9 ps | setup +54.2 ps | signoff-5, cfae041 |
-| hold, partition | 0 ps | +10.5 ps (FF), both modes | signoff-5, cfae041 |
-| core clock, top | 888.9 ps | setup +5.1 ps (estimate) | signoff-top-3, b737f61 |
-| hold, top | 0 ps | +13.1 ps (FF), both modes (estimate) | signoff-top-3, b737f61 |
-| port throughput (lowest port, either direction) | >= 104.7 Gb/s | 104.79 Gb/s, no chunk lost, no AIS | signoff-top-3, b737f61 |
-| testbench runs | 12 of 12 | every run passes in RTL and on both netlists of each level (bench items 17 of 17 and 25 of 25, gate-level 24 of 24 at each level) | signoff-5, cfae041; signoff-top-3, b737f61 |
-| mutants | 26 of 30, 14 of 20 control | partition 100% (30 of 30) with its own bench, 96.7% by the top's bench alone, 90.0% of control; top 90.0% (27 of 30), 90.0% of control | signoff-5, cfae041; signoff-top-3, b737f61 |
-| coverage | 90% lines and branches | partition 99.8% lines, 99.4% branches; top 99.4% lines, 98.6% branches | signoff-5, cfae041; signoff-top-3, b737f61 |
-| partition cells | about 22,000 | 41,727 synthesized at CHANNELS = 16, 53,487 placed and routed | signoff-5, cfae041 |
-| top's own cells | about 20,000 | 33,292 synthesized, 75,896 placed | signoff-top-3, b737f61; measure-6, cfae041 |
-| partition utilization | 58% routed | 54.8% (die 164.16 x 138.24 um) | signoff-5; measure-6, cfae041 |
-| channels between partitions | 12 um or less | 10.37 um at most | measure-6, cfae041 |
-| die outline | about 1.6:1 | 699.84 x 397.44 um, 1.76:1 | route-18, cfae041 |
-| core_clk insertion to every flop and macro | 460 to 560 ps | 505.0 to 554.7 ps (SS) over 126,214 sinks | measure-6, cfae041 |
-| trunk arrival at the eight partition clock pins | 25 ps | 349.2 to 365.1 ps, 15.9 ps (SS); 13.4 ps (FF) | measure-6, cfae041 |
-| core_clk skew | 100 ps block, 80 ps partition | 49.7 ps block, 21.3 ps within each partition (SS) | measure-6, cfae041 |
-| cfg_clk against core_clk's mean insertion | 30 ps | +13.5 ps (SS), -21.8 ps (FF) | measure-6, cfae041 |
-| partition tree | 210 ps, skew 60 ps | 172.4 to 193.7 ps, skew 21.3 ps (SS), by the flow's report | route-3, cfae041 |
-| flat timing across the hierarchy, both modes | no miss | setup +10.2 ps (SS); hold +10.8 ps (FF, functional), +9.6 ps (FF, shift, across a partition boundary) | measure-6, cfae041 |
-| line_clk insertion and skew | < 590 ps, 80 ps | 219.9 to 236.0 ps, skew 16.0 ps (SS) | measure-6, cfae041 |
-| static IR drop | 0.5% partition, 2.0% top | partition VDD 0.385%, VSS 0.357% by the measure at an activity of 0.2; sign-off's check did not run (signoff-5). Top 1.68% (11.76 mV, worst rail) at sign-off on route-17; VSS 1.767%, VDD 1.426% by the measure on route-18 | measure-6, signoff-5, cfae041; signoff-top-3, b737f61 |
-| SLVT share | 35% of cells or less | partition 3.8% (2,017 of 53,487), top 11.0% (8,336 of 75,896) | measure-6, cfae041 |
-| layers | M1-M6 partition, M1-M7 top, power M8-M9 | partition routed on M2-M6, top signals on M2-M7, straps on M8-M9 | signoff-5, cfae041; signoff-top-3, b737f61 |
-| DRC | 0 | partition 0 (48 windows of the deck); top 0 (560 windows) on route-17, 0 by the router on route-18 | signoff-5, cfae041; signoff-top-3, b737f61; route-18, cfae041 |
+| sign-off, partition | SIGNOFF PASS | not signed off: every check passed its own items, and power and ir failed only on their rows in `signoff/pending`, left over from signoff-5 and removed after the run; 24 other checks pass; last SIGNOFF PASS signoff-4 (route-2, 8cae379) | signoff-7, 4d96358 |
+| sign-off, top | SIGNOFF PASS | whole run signoff-top-4 under way at this commit; levels must fail, since the partition's run signoff-7 is no SIGNOFF PASS; last SIGNOFF PASS signoff-top-2 (route-11, 2f83db8) | signoff-top-4, 4d96358 |
+| core clock, partition | 888.9 ps | setup +16.1 ps | signoff-7, 4d96358 |
+| hold, partition | 0 ps | +9.9 ps (FF), both modes | signoff-7, 4d96358 |
+| core clock, top | 888.9 ps | setup +4.6 ps (estimate) | signoff-top-4, 4d96358 |
+| hold, top | 0 ps | +15.6 ps (FF), both modes (estimate) | signoff-top-4, 4d96358 |
+| port throughput (lowest port, either direction) | >= 104.7 Gb/s | 104.79 Gb/s, no chunk lost, no AIS | signoff-top-4, 4d96358 |
+| testbench runs | 12 of 12 | every run passes in RTL and on both netlists of each level (bench items 17 of 17 and 25 of 25, gate-level 24 of 24 and 24 of 24) | signoff-7, signoff-top-4, 4d96358 |
+| mutants | 26 of 30, 14 of 20 control | partition 100% with its own bench, 96.7% by the top's bench alone, 90.0% of control; top see signoff-top-4 | signoff-7, signoff-top-4, 4d96358 |
+| coverage | 90% lines and branches | partition 99.8% lines, 99.4% branches; top see signoff-top-4 | signoff-7, signoff-top-4, 4d96358 |
+| partition cells | about 22,000 | 41,727 synthesized at CHANNELS = 16, 53,978 placed and routed | signoff-7, 4d96358 |
+| top's own cells | about 20,000 | 33,316 synthesized, 77,184 placed | route-20, measure-7, 4d96358 |
+| partition utilization | 58% routed | 55.1% (die 164.16 x 138.24 um) | signoff-7, measure-7, 4d96358 |
+| channels between partitions | 12 um or less | 10.37 um at most | measure-7, 4d96358 |
+| die outline | about 1.6:1 | 699.84 x 397.44 um, 1.76:1 | route-20, 4d96358 |
+| core_clk insertion to every flop and macro | 460 to 560 ps | 497.6 to 546.1 ps (SS) over 126,214 sinks | measure-7, 4d96358 |
+| trunk arrival at the eight partition clock pins | 25 ps | 342.6 to 366.5 ps, 23.9 ps (SS); 20.4 ps (FF) | measure-7, 4d96358 |
+| core_clk skew | 100 ps block, 80 ps partition | 48.5 ps block, 21.1 ps within each partition (SS) | measure-7, 4d96358 |
+| cfg_clk against core_clk's mean insertion | 30 ps | +25.1 ps (SS), -14.2 ps (FF) | measure-7, 4d96358 |
+| partition tree | 210 ps, skew 60 ps | 175.4 to 196.5 ps, skew 21.1 ps (SS), by the measure on the routed partition | measure-7, 4d96358 |
+| flat timing across the hierarchy, both modes | no miss | **miss**: setup -84.6 ps (SS, functional) on 3 scan paths from a top lockup latch into a partition's line clock chain, against the one core period that bounds chain inputs; otherwise setup +4.9 ps (SS); hold +10.6 ps (FF, functional), +6.3 ps (FF, shift, across a partition boundary) | measure-7, 4d96358 |
+| line_clk insertion and skew | < 590 ps, 80 ps | 287.9 to 300.5 ps, skew 12.2 ps (SS) | measure-7, 4d96358 |
+| static IR drop | 0.5% partition, 2.0% top | partition VDD 0.227%, VSS 0.230% at sign-off (0.280% and 0.262% by the measure); top passes sign-off's check, VDD 1.545%, VSS 1.913% by the measure | signoff-7, measure-7, signoff-top-4, 4d96358 |
+| SLVT share | 35% of cells or less | partition 3.1% (1,654 of 53,978), top 14.0% (10,823 of 77,184) | measure-7, 4d96358 |
+| layers | M1-M6 partition, M1-M7 top, power M8-M9 | partition routed on M2-M6, top signals on M2-M7, straps on M8-M9 | signoff-7, signoff-top-4, 4d96358 |
+| DRC | 0 | partition 0 (48 windows of the deck); top 0 by the router | signoff-7, signoff-top-4, 4d96358 |
 
 ## State
 
@@ -56,28 +56,29 @@ change has been made since, with its reason in `runs/freeze.rst`: each partition
 regional gate (commit 7f5d282, design review L-1).
 
 Both levels are synthesized, placed, clock-tree built, routed and streamed to GDS, and were built again from the
-committed files on a new machine at commit cfae041: the partition as route-3, with its M5 straps 2.7 um apart, and
-the top on it as route-18. Neither level is signed off at this commit:
+committed files on a new machine at commit 4d96358: the partition as route-5 and the top on it as route-20.
+Neither level is signed off at this commit:
 
-- The partition's whole run signoff-5 on route-3 passed 24 checks and failed power, and ir could not run without
-  power's result. Since commit 7f5d282 the top feeds each partition's `scan_clk` pin from its regional gate, so in
-  the top's bench, where the partition's workload runs, that pin toggles at the core clock's 0.8889 ns, and the
-  partition's functional constraints named no clock there. The partition's last SIGNOFF PASS is signoff-4 (route-2,
-  commit 8cae379), before that change.
-- The top's latest whole run, signoff-top-3 on route-17 (commit b737f61), passed 28 checks and failed levels, since
-  no whole run of the partition has passed on the RTL of 7f5d282. The last top run that passed whole is
-  signoff-top-2 (route-11, commit 2f83db8). route-18 has had sign-off's slack and clocks checks alone (setup
-  +10.1 ps, hold +12.9 ps at FF, both pass), and no whole run.
+- The partition's whole run signoff-7 on route-5 passed every check on its own items. power (13.28 mW) and ir
+  (0.230% at worst) failed only because their rows from signoff-5 were still listed in `signoff/pending`, and
+  sign-off fails a pending row under which nothing fails. The rows are removed; the partition needs a whole run
+  again. Its last SIGNOFF PASS is signoff-4 (route-2, commit 8cae379).
+- The top's whole run on route-20 is signoff-top-4 (see `runs/signoff.rst`). Its levels check cannot pass before
+  the partition's run does. The last top run that passed whole is signoff-top-2 (route-11, commit 2f83db8).
 
-Timing figures at the top are estimates, since the register file macro has a typical view only. The three open
-sign-off items are in `signoff/pending` with their figures; the project's own measurements (measure-6) have no
-miss, the partition's static drop now 0.385% against its 0.5% share.
+Timing figures at the top are estimates, since the register file macro has a typical view only. The open sign-off
+item is in `signoff/pending` with its figures. The project's own measurements (measure-7) miss one target: flat
+timing in functional mode misses the one core period set on the partitions' chain inputs (see the known weaknesses).
 
 Decided in these runs: the partitions' `scan_clk` pins hang on their regional gates, with their `core_clk` pins.
 Fed from the `scan_clk` port over a trunk of their own, the partitions' core to line paths and their line to core
 synchronizer paths could not both keep hold at the fast corner, since 5% OCV on the two unshared trunks took about
 25 ps from each side (route-14 to route-16). Flat timing of route-17 and route-18 passes both modes at both
-corners. The partition's M5 straps stand 2.7 um apart (route-p1, route-3), for its static drop.
+corners. The partition's M5 straps stand 2.7 um apart (route-p1, route-3), for its static drop. The partition's
+functional constraints name the core clock on its `scan_clk` port too (signoff-5's power check read the shift
+period there), but synthesis takes it on `core_clk` alone: route-4 and route-19 showed that synthesis does not stop
+a clock at the line clock mux that `scan_mode` holds, so the line registers lost their clock gates (54,232 cells
+against 41,727), the partition and die grew, and the top missed setup by 47.9 ps.
 
 Known weaknesses, found in these runs and not yet mended:
 
