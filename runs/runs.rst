@@ -467,3 +467,15 @@ figures use propagated clocks and extracted parasitics.
      - 0 (sign-off deck)
      - 12,081 um2 of cells, die 22,693 um2
      - signoff
+   * - signoff-top-4
+     - lupine_sar
+     - whole sign-off run on route-20, both modes, every corner: 28 of 29 checks pass, levels open (signoff-7 is
+       no SIGNOFF PASS)
+     - 4d96358
+     - +4.6 (sign-off, estimate)
+     - 0
+     - +15.6 (sign-off, FF, estimate)
+     - 8,509 tracks over the adjusted capacity on 7,755 gcell edges (global route)
+     - 0 (sign-off deck, 560 windows)
+     - 77,184 cells, 71.0%, die 278,140 um2
+     - signoff

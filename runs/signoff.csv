@@ -14,16 +14,16 @@ lupine_port,synth_cells,41727
 lupine_port,timed_endpoints,117627
 lupine_port,wire_length_um,399316
 lupine_sar,bench_port_gbps,104.788
-lupine_sar,cell_area_um2,11213
+lupine_sar,cell_area_um2,11220.6
 lupine_sar,core_area_um2,278144
 lupine_sar,die_area_um2,278144
 lupine_sar,excepted_endpoints,208
 lupine_sar,exceptions,15
-lupine_sar,hold_slack_ns,0.013129
+lupine_sar,hold_slack_ns,0.015568
 lupine_sar,max_delays_ns,13.8881
 lupine_sar,period_ns,0.8889
-lupine_sar,power_mw,234.89
-lupine_sar,setup_slack_ns,0.005112
+lupine_sar,power_mw,237.124
+lupine_sar,setup_slack_ns,0.004584
 lupine_sar,synth_cells,33292
 lupine_sar,timed_endpoints,91968
-lupine_sar,wire_length_um,1.67999e+06
+lupine_sar,wire_length_um,1.65999e+06

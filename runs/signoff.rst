@@ -690,3 +690,50 @@ Every check that judges the design passed: power and ir passed each of their own
 rows for them that ``signoff/pending`` still listed from signoff-5, since sign-off fails a pending row under which
 nothing fails. The rows were removed after the run. The run is no SIGNOFF PASS, and the partition needs a whole run
 again; the top's levels check cannot pass before it.
+
+Top, signoff-top-4
+------------------
+
+Layout route-20 on the partition's route-5 (commit 4d96358), ``signoff run signoff/lupine_sar.toml --record -j 12``;
+2 h 19 min, with the project's measurements beside it for its first half hour. Excerpt of the command's output:
+
+::
+
+    PASS  lock, size, design, structure, bench (25 of 25), placement, coverage, crossings, grid, equiv, rtl, macros
+    PASS  parasitics, electrical, slack (36 of 36), corners, gatesim (24 of 24), power (12 of 12), mutants
+    PASS  ir           2 of 2 items passed, 2591 s
+    PASS  lvs          7 of 7 items passed, 3025 s
+    PASS  routing      6 of 6 items passed, 3249 s
+    PASS  exceptions, clocks (13 of 13), constrained (19 of 19), sdc (30 of 30), 5621 s
+    PASS  drc          3 of 3 items passed, 8327 s
+            note: the deck ran on 560 of the die's 2800 windows; --seed draws others
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail lupine_port: build/signoff/lupine_port/report.json says FAIL [open: signoff-7, ...]
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF OPEN lupine_sar (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt,
+    faults, record
+
+.. list-table:: Figures of signoff-top-4
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, worst of modes and corners
+     - +4.6 ps (functional, SS: the port-active register of partition 7 into its ``core_rst_n`` pin); estimate
+   * - hold slack, worst
+     - +15.6 ps (FF); estimate
+   * - port throughput, lowest port
+     - 104.79 Gb/s
+   * - power (workload, typical corner)
+     - 237.1 mW
+   * - static IR drop
+     - VSS 1.671% (11.7 mV), VDD 1.565% (11 mV), both at bank 5's upper macro; limit 2%
+   * - coverage; mutants
+     - 99.4% of lines, 98.6% of branches; 90.0% killed, 90.0% of control mutants
+   * - clock slew, latency and skew
+     - 33.0 ps; 546.5 ps; 134.9 ps
+   * - cells
+     - 77,184 placed; 71.0% utilization
+
+levels is the only open item: it reads the partition's report of signoff-7, which failed on the stale pending rows
+for power and ir. Every other check of the top passed.

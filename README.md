@@ -22,15 +22,15 @@ layout route-20 with its whole run signoff-top-4, and the project's own measurem
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | not signed off: every check passed its own items, and power and ir failed only on their rows in `signoff/pending`, left over from signoff-5 and removed after the run; 24 other checks pass; last SIGNOFF PASS signoff-4 (route-2, 8cae379) | signoff-7, 4d96358 |
-| sign-off, top | SIGNOFF PASS | whole run signoff-top-4 under way at this commit; levels must fail, since the partition's run signoff-7 is no SIGNOFF PASS; last SIGNOFF PASS signoff-top-2 (route-11, 2f83db8) | signoff-top-4, 4d96358 |
+| sign-off, top | SIGNOFF PASS | 28 of 29 checks pass (SIGNOFF OPEN); levels stays open, since the partition's run signoff-7 is no SIGNOFF PASS; last SIGNOFF PASS signoff-top-2 (route-11, 2f83db8) | signoff-top-4, 4d96358 |
 | core clock, partition | 888.9 ps | setup +16.1 ps | signoff-7, 4d96358 |
 | hold, partition | 0 ps | +9.9 ps (FF), both modes | signoff-7, 4d96358 |
 | core clock, top | 888.9 ps | setup +4.6 ps (estimate) | signoff-top-4, 4d96358 |
 | hold, top | 0 ps | +15.6 ps (FF), both modes (estimate) | signoff-top-4, 4d96358 |
 | port throughput (lowest port, either direction) | >= 104.7 Gb/s | 104.79 Gb/s, no chunk lost, no AIS | signoff-top-4, 4d96358 |
 | testbench runs | 12 of 12 | every run passes in RTL and on both netlists of each level (bench items 17 of 17 and 25 of 25, gate-level 24 of 24 and 24 of 24) | signoff-7, signoff-top-4, 4d96358 |
-| mutants | 26 of 30, 14 of 20 control | partition 100% with its own bench, 96.7% by the top's bench alone, 90.0% of control; top see signoff-top-4 | signoff-7, signoff-top-4, 4d96358 |
-| coverage | 90% lines and branches | partition 99.8% lines, 99.4% branches; top see signoff-top-4 | signoff-7, signoff-top-4, 4d96358 |
+| mutants | 26 of 30, 14 of 20 control | partition 100% with its own bench, 96.7% by the top's bench alone, 90.0% of control; top 90.0% (27 of 30), 90.0% of control | signoff-7, signoff-top-4, 4d96358 |
+| coverage | 90% lines and branches | partition 99.8% lines, 99.4% branches; top 99.4% lines, 98.6% branches | signoff-7, signoff-top-4, 4d96358 |
 | partition cells | about 22,000 | 41,727 synthesized at CHANNELS = 16, 53,978 placed and routed | signoff-7, 4d96358 |
 | top's own cells | about 20,000 | 33,316 synthesized, 77,184 placed | route-20, measure-7, 4d96358 |
 | partition utilization | 58% routed | 55.1% (die 164.16 x 138.24 um) | signoff-7, measure-7, 4d96358 |
@@ -43,10 +43,10 @@ layout route-20 with its whole run signoff-top-4, and the project's own measurem
 | partition tree | 210 ps, skew 60 ps | 175.4 to 196.5 ps, skew 21.1 ps (SS), by the measure on the routed partition | measure-7, 4d96358 |
 | flat timing across the hierarchy, both modes | no miss | **miss**: setup -84.6 ps (SS, functional) on 3 scan paths from a top lockup latch into a partition's line clock chain, against the one core period that bounds chain inputs; otherwise setup +4.9 ps (SS); hold +10.6 ps (FF, functional), +6.3 ps (FF, shift, across a partition boundary) | measure-7, 4d96358 |
 | line_clk insertion and skew | < 590 ps, 80 ps | 287.9 to 300.5 ps, skew 12.2 ps (SS) | measure-7, 4d96358 |
-| static IR drop | 0.5% partition, 2.0% top | partition VDD 0.227%, VSS 0.230% at sign-off (0.280% and 0.262% by the measure); top passes sign-off's check, VDD 1.545%, VSS 1.913% by the measure | signoff-7, measure-7, signoff-top-4, 4d96358 |
+| static IR drop | 0.5% partition, 2.0% top | partition VDD 0.227%, VSS 0.230% at sign-off (0.280% and 0.262% by the measure); top 1.67% (11.7 mV, VSS) and 1.57% (VDD) at sign-off, VDD 1.545%, VSS 1.913% by the measure | signoff-7, measure-7, signoff-top-4, 4d96358 |
 | SLVT share | 35% of cells or less | partition 3.1% (1,654 of 53,978), top 14.0% (10,823 of 77,184) | measure-7, 4d96358 |
 | layers | M1-M6 partition, M1-M7 top, power M8-M9 | partition routed on M2-M6, top signals on M2-M7, straps on M8-M9 | signoff-7, signoff-top-4, 4d96358 |
-| DRC | 0 | partition 0 (48 windows of the deck); top 0 by the router | signoff-7, signoff-top-4, 4d96358 |
+| DRC | 0 | partition 0 (48 windows of the deck); top 0 (560 of 2800 windows of the deck) | signoff-7, signoff-top-4, 4d96358 |
 
 ## State
 
@@ -63,8 +63,9 @@ Neither level is signed off at this commit:
   (0.230% at worst) failed only because their rows from signoff-5 were still listed in `signoff/pending`, and
   sign-off fails a pending row under which nothing fails. The rows are removed; the partition needs a whole run
   again. Its last SIGNOFF PASS is signoff-4 (route-2, commit 8cae379).
-- The top's whole run on route-20 is signoff-top-4 (see `runs/signoff.rst`). Its levels check cannot pass before
-  the partition's run does. The last top run that passed whole is signoff-top-2 (route-11, commit 2f83db8).
+- The top's whole run signoff-top-4 on route-20 passed 28 of 29 checks (setup +4.6 ps, hold +15.6 ps at FF, power
+  237.1 mW, static drop 1.67%, DRC 0) and left levels open under its pending row, since the partition's run is no
+  SIGNOFF PASS. The last top run that passed whole is signoff-top-2 (route-11, commit 2f83db8).
 
 Timing figures at the top are estimates, since the register file macro has a typical view only. The open sign-off
 item is in `signoff/pending` with its figures. The project's own measurements (measure-7) miss one target: flat
