@@ -29,7 +29,7 @@ layout route-20 with its whole run signoff-top-4, and the project's own measurem
 | hold, top | 0 ps | +15.6 ps (FF), both modes (estimate) | signoff-top-4, 4d96358 |
 | port throughput (lowest port, either direction) | >= 104.7 Gb/s | 104.79 Gb/s, no chunk lost, no AIS | signoff-top-4, 4d96358 |
 | testbench runs | 12 of 12 | every run passes in RTL and on both netlists of each level (bench items 17 of 17 and 25 of 25, gate-level 24 of 24 and 24 of 24) | signoff-7, signoff-top-4, 4d96358 |
-| mutants | 26 of 30, 14 of 20 control | partition 100% with its own bench, 96.7% by the top's bench alone, 90.0% of control; top 90.0% (27 of 30), 90.0% of control | signoff-7, signoff-top-4, 4d96358 |
+| mutants | 26 of 30, 14 of 20 control | partition 100%, 96.7% by its own bench alone, 90.0% of control; top 90.0% (27 of 30), 90.0% of control | signoff-7, signoff-top-4, 4d96358 |
 | coverage | 90% lines and branches | partition 99.8% lines, 99.4% branches; top 99.4% lines, 98.6% branches | signoff-7, signoff-top-4, 4d96358 |
 | partition cells | about 22,000 | 41,727 synthesized at CHANNELS = 16, 53,978 placed and routed | signoff-7, 4d96358 |
 | top's own cells | about 20,000 | 33,316 synthesized, 77,184 placed | route-20, measure-7, 4d96358 |
