@@ -277,7 +277,9 @@ phase 0 in cycle k + 1 and SLOT_STATUS[31] is set. The broadcast to the partitio
 (``BROADCAST_DEPTH`` in ``lupine_sar``), so every partition's pins show slot 0, phase 0 and ``slot_aligned`` high
 in cycle k + 3. A later ``fab_sync`` in cycle k agrees if the counter reads slot 0, phase 0 in cycle k + 1 without
 it. An agreeing pulse changes nothing. A disagreeing one increments SYNC_ERRORS and changes nothing.
-``fab_sync`` is ignored while the core is in reset.
+``fab_sync`` is ignored while the core is in reset. Before the first ``fab_sync`` the counter runs from slot 0,
+phase 0 after the core reset, and the slot pins and SLOT_STATUS[15:0] show it with ``slot_aligned`` and
+SLOT_STATUS[31] low.
 
 Framer bus, ingress
 -------------------
@@ -306,16 +308,20 @@ The block sends requests and the framer answers every request once, in request o
      - an idle cell went out in the slot, the answer is discarded on arrival and counted in TX_LATE of its channel
    * - beat or empty flag with no request outstanding
      - discarded, FRAMER_ERRORS
-   * - beat without ``lrx_first`` outside a chunk, ``lrx_first`` or ``lrx_empty`` inside one, or a chunk whose
-       four beats are not on consecutive cycles
+   * - beat without ``lrx_first`` outside a chunk
+     - discarded, FRAMER_ERRORS, no request answered
+   * - ``lrx_first`` or ``lrx_empty`` inside a chunk
      - the beat is discarded, the answer in progress counts as an empty answer, FRAMER_ERRORS
+   * - gap inside a chunk
+     - the answer in progress counts as an empty answer at the gap, FRAMER_ERRORS. Each later beat of the chunk
+       is then a beat outside a chunk, so a gap counts twice or more
    * - any beat or empty flag while the line side is in reset or ``lrx_flush`` is high
      - ignored, not counted
 
 Flush handshake. The line side holds ``lrx_flush`` high while it is in reset, so after a line, core or port
 reset the request to flush stands from the first cycle of the reset on. The framer then discards every pending request and any answer in progress, stops answering, and raises
 ``lrx_flush_ack``, which it holds while ``lrx_flush`` is high. The block lowers ``lrx_flush`` two line cycles after
-``lrx_flush_ack`` is first high on the pins. The framer lowers ``lrx_flush_ack`` after ``lrx_flush`` falls, and
+the first cycle in which ``lrx_flush_ack`` is high on the pins and the line side is out of reset. The framer lowers ``lrx_flush_ack`` after ``lrx_flush`` falls, and
 treats every request after that fall as new. ``lrx_flush_ack`` is ignored while ``lrx_flush`` is low. The block
 waits for the acknowledgement without a time limit, and LINK_STATUS[10] shows that it is waiting.
 
@@ -372,7 +378,8 @@ The link may pause between cells and inside a cell, and keeps the beats of a cel
 ``frx_first`` opens a cell, and an unfinished earlier cell is abandoned (freed if it claimed an entry, credited,
 counted in FRAMING_ERRORS). A beat without ``frx_first`` while no cell is open is discarded and counted in
 FRAMING_ERRORS, without a credit. A cell dropped at beat 0 (late, early or duplicate) stays open until its last
-beat, and its later beats are discarded without a count in FRAMING_ERRORS. The window of beat 0 and beat 3 uses the slot pins in the cycle in which that beat
+beat, and its later beats are discarded without a count in FRAMING_ERRORS. A cell dropped at beat 0 that is cut
+short counts in FRAMING_ERRORS and is not credited again. The window of beat 0 and beat 3 uses the slot pins in the cycle in which that beat
 is on the ``frx`` pins. The outcomes are given in the specification (Receive and write, Playout).
 
 Credits and link state
@@ -399,7 +406,8 @@ Credits and link state
    * - ``frx_credit``
      - one pulse per received cell, when its entry is freed or when it is dropped, at most one pulse per cycle,
        and only while ``frx_up`` is high. A credit is on the pins at most (credits pending + 3) cycles after its
-       event. Credits pending when ``frx_up`` falls and credits of events while it is low are discarded
+       event. The event is in cycle m + 2 for a cell dropped, failed at beat 3 or abandoned by a beat on the
+       ``frx`` pins in cycle m, and in cycle 4c + 2 for an entry freed by the playout decision in slot c. Credits pending when ``frx_up`` falls and credits of events while it is low are discarded
    * - ``frx_up`` fall
      - low while the port is in reset. ``ftx_up`` low on the pins in cycle k restarts the receiver: ``frx_up`` is
        low on the pins from cycle k + 2, or from cycle R + 33 if it rose in cycle R and k + 2 is earlier. Beats
@@ -453,7 +461,8 @@ The slave serves one transaction at a time. It starts a write when ``axi_awvalid
 high, and raises ``axi_awready`` and ``axi_wready`` together in the next cycle. It starts a read when
 ``axi_arvalid`` is high and no write is ready to start, and raises ``axi_arready`` in the next cycle. When a write
 and a read are both ready in one idle cycle the write is served first. A response is held until ``axi_bready`` or
-``axi_rready``, and the next transaction starts after it. The response comes within 16 ``cfg_clk`` cycles after
+``axi_rready``. After its handshake in ``cfg_clk`` cycle h the slave raises the ready of a waiting transaction
+in cycle h + 2 or h + 3. The response comes within 16 ``cfg_clk`` cycles after
 ``axi_awready`` or ``axi_arready``. ``axi_awprot`` and ``axi_arprot`` are ignored. The response is OKAY or SLVERR (2'b10), and SLVERR means no
 effect. It is given for:
 
@@ -626,7 +635,7 @@ Where requests meet
        returns the old word
    * - a second cell for an occupied entry
      - dropped and credited, DROP_DUPLICATE. The first cell keeps the entry
-   * - playout decision and beat-3 result on one entry in one cycle
+   * - playout decision in slot c and beat 3 of that entry's cell on the ``frx`` pins in cycle 4c
      - the playout decision wins, one free, one credit, DROP_LATE once
    * - late framer answer
      - see Framer bus, ingress
@@ -636,7 +645,8 @@ Where requests meet
    * - egress calendar or EG_WEIGHT write and the playout of that phase
      - old or new value, order free
    * - counter read and a counted event in the same cycles
-     - the read returns the count at one cycle between ``csr_valid`` and ``csr_ready``, order free
+     - the read returns the count at one cycle between ``csr_valid`` and ``csr_ready``, order free. An event is
+       counted at most 20 cycles after the cycle that decides it
    * - PORT_ID or IMP_COUNT write under traffic
      - applies from the next cell launched or received after ``csr_ready``
    * - access to a port whose gate is closed, whose reset is held or whose sequence is busy
@@ -705,7 +715,7 @@ Latencies for the testbench
    * - ``fab_rx`` beat in cycle m
      - ``wr_*`` in cycle m + 3, macro write at edge m + 6 plus any wait
    * - playout of slot ps, c = ps + D
-     - decision in cycle 4c, ``rd_valid`` in cycles 4c + 4 to 4c + 7
+     - entry sampled and freed in cycle 4c + 2, ``rd_valid`` in cycles 4c + 4 to 4c + 7
    * - ``rd_valid`` in cycle x
      - ``rd_data`` in cycle x + 5
    * - ``csr_valid`` in cycle v

@@ -205,7 +205,7 @@ start of phase 1 of slot t - 1.
      - TX_LATE, TX_IDLE
    * - no credit, or ``ftx_up`` low
      - none, and the answer is discarded
-     - NO_CREDIT
+     - NO_CREDIT. SKIPPED counts at the request decision, so a skipped phase counts in both
 
 The intermediate port advances round-robin over 0 to IMP_COUNT - 1 with every launched cell, data or idle. The
 header (slot index, idle flag, ports, channel and CRC) is given in the interface.
@@ -274,18 +274,20 @@ Receive and write
 
 A beat with ``frx_first`` opens a cell. When beat 0 is on the pins, the partition takes the slot index s from the
 header and computes the playout slot ps = slot_count - D of that cycle and delta = s - ps (mod 2^16). The cell is
-late if delta < G or delta >= 2^15 and early if 32 <= delta < 2^15. Otherwise it claims entry e = s mod 32 if
-that entry is free. The entry becomes ``receiving`` with tag s[15:5] and f, the beat phase of beat 0's cycle. Beat
-b of the cell is written at position j = (f + b) mod 4 of entry e. An idle cell writes beat 0 only.
+late if delta < G or delta >= 2^15 and early if 32 <= delta < 2^15. Until the first alignment every cell is early.
+Otherwise it claims entry e = s mod 32 if that entry is free. The entry becomes ``receiving`` with tag s[15:5] and
+f, the beat phase of beat 0's cycle. Beat b of the cell is written at position j = (f + b) mod 4 of entry e. An
+idle cell writes beat 0 only.
 
 A cell dropped at beat 0 (late, early or duplicate) is credited at once and stays open as a discarded cell until
 its last beat. Its beats 1 to 3 are not written and are not framing errors. Only a beat without ``frx_first``
 while no cell is open at all is a framing error.
 
-At beat 3 the CRC is checked, the destination is compared with PORT_ID, and lateness is checked again with delta3
-= s - (slot_count - D) of beat 3's cycle. The cell is late if delta3 < G3 or delta3 >= 2^15. A good cell makes the entry ``valid-data`` or ``valid-idle``.
-A bad one frees the entry, is credited and is counted. A beat is written only into an entry that its own cell
-claimed, so a cell with a corrupt slot index can never overwrite a valid one.
+At beat 3 the CRC is checked, the destination is compared with PORT_ID, and lateness is checked again with delta3 =
+s - (slot_count - D) of beat 3's cycle. The cell is late if delta3 < G3 or delta3 >= 2^15. A good cell makes the
+entry ``valid-data`` or ``valid-idle``. A bad one frees the entry and is credited. It counts once, in DROP_CRC for
+a bad CRC, else in DROP_MISDIRECTED for another destination, else in DROP_LATE. A beat is written only into an
+entry that its own cell claimed, so a cell with a corrupt slot index can never overwrite a valid one.
 
 .. list-table:: Write budget, beat on the ``frx`` pins in cycle m
    :header-rows: 1
@@ -329,10 +331,11 @@ Playout
 ~~~~~~~
 
 Cycle 4c below is the cycle in which the partition's slot pins show slot c, phase 0. In every aligned slot c the
-egress decides the playout of ps = c - D. It samples entry e = ps mod 32 in cycle 4c, frees it if occupied and
-queues its credit. For a valid data cell in an active phase it puts ``rd_valid`` for position j on the pins in cycle 4c + 4 + j, so
-every port reads position j in the cycle of phase j. It then rotates the four beats by f to beat order b = (j - f)
-mod 4 and pushes the chunk with the phase's channel to the egress FIFO.
+egress decides the playout of ps = c - D. The partition registers its slot pins, so the egress samples
+entry e = ps mod 32 in cycle 4c + 2, frees it if occupied and queues its credit. For a valid data cell in an
+active phase it puts ``rd_valid`` for position j on the pins in cycle 4c + 4 + j, so every port reads position j
+in the cycle of phase j. It then rotates the four beats by f to beat order b = (j - f) mod 4 and pushes the
+chunk with the phase's channel to the egress FIFO.
 
 .. list-table:: Playout decision
    :header-rows: 1
@@ -368,13 +371,18 @@ The last beat of a cell must be written before the first read of its entry. With
 at most W cycles at the bank (see Write queue), beat 3 on the pins in cycle m3 is written at edge m3 + 6 + W. The
 first read of the entry is the macro read at edge 4c + 6 for ``rd_valid`` in cycle 4c + 4. So m3 + 6 + W must not
 exceed 4c + 5. Beat 3 in slot c3 = c - G3 is at worst in its last cycle, m3 = 4(c - G3) + 3, which gives 4 G3 >=
-W + 4. The beat-3 result is in the entry state from cycle m3 + 2, well before the decision in cycle 4c.
+W + 4. The beat-3 result is in the entry state from cycle m3 + 3, well before the decision in cycle 4c + 2.
 
-The decision samples the entry exactly in cycle 4c. The relation is safe but not tight. With two ports (W = 2)
-the egress pipeline model plays no stale word even at G3 = 1, below the relation, because a beat 3 in the last
-cycle of slot c - 1 is not yet in the entry state at the decision and so counts as late. With the decision moved
-to cycle 4c + 1 and the reads left in cycles 4c + 4 + j, the same model plays a stale word at G3 = 1. A change of
-the decision cycle or of the read cycles therefore needs G3 derived anew.
+A beat 3 on the pins up to cycle 4c - 1 is in the entry state at the decision and is judged by its own checks
+(DROP_LATE, with RX_DROPS for a good CRC, or DROP_CRC or DROP_MISDIRECTED). A beat 3 in cycle 4c or later meets
+or follows the decision, which wins. Either way the entry is freed and credited once, and only the counters
+differ.
+
+The relation is safe but not tight. With two ports (W = 2) the egress pipeline model plays no stale word at
+G3 = 1, below the relation, when a beat 3 in the last cycle of slot c - 1 reaches the entry state only after the
+decision. When that beat 3 is in the entry state at the decision and the reads are in cycles 4c + 4 + j, the same
+model plays a stale word at G3 = 1. The design has this second timing. A change of the decision cycle or of the
+read cycles therefore needs G3 derived anew.
 
 A read and a write of one macro word at one edge return the old word, because the macro reads before it writes.
 Within the window a played word never meets its own write at one edge, since every write of a played cell lands at
@@ -410,18 +418,18 @@ least one edge before the read.
 
 The 32 slots of the window are thus the 28 accepted values of delta, which hold 27 slots of fabric skew, and the
 guard of 4 slots. The guard (16 cycles) covers the phase of beat 0 (3 cycles), beats 1 to 3 (3), the write
-budget and the worst wait (12), and one cycle so that the write comes strictly first, less the 6 cycles from the
-decision to the first read, with 3 cycles to spare. D is chosen by the user as the fabric's worst latency in slots plus G,
-within D_MIN to D_MAX. An entry freed in cycle 4c can be claimed by the cell of slot ps + 32 from slot c + 1 on,
+budget and the worst wait (12), and one cycle so that the write comes strictly first, less the 6 cycles from
+cycle 4c to the first read, with 3 cycles to spare. D is chosen by the user as the fabric's worst latency in slots plus G,
+within D_MIN to D_MAX. An entry freed in cycle 4c + 2 can be claimed by the cell of slot ps + 32 from slot c + 1 on,
 whose first write edge, at 4c + 10 or later, follows the last read edge of slot ps at 4c + 9.
 
 AIS pacing
 ~~~~~~~~~~
 
-Each channel has an accumulator in units of 1/1024 chunk, clamped to -2.0 and +2.0 (13 bits, signed). Each time
-one of the channel's active phases is played, EG_WEIGHT of the channel is added. A data chunk or an AIS chunk
-subtracts 1.0. A channel is owed a chunk when its accumulator is at least 1.0 at that point, and only then is AIS
-sent for a missing cell. Otherwise the missing cell is treated as idle.
+Each channel has an accumulator in units of 1/1024 chunk (13 bits, signed). At each played active phase of the
+channel EG_WEIGHT is added first, and the channel is owed a chunk when the sum is at least 1.0. A data or AIS chunk
+then subtracts 1.0, and only the result is clamped to -2.0 and +2.0. Only a channel that is owed a chunk gets AIS
+for a missing cell. Otherwise the missing cell is treated as idle.
 
 The AIS rate must stay below the line bus, or the egress FIFO overflows while a channel is lost. The sum over the
 channels of a port of (active phases x EG_WEIGHT) must not exceed 1024 x 128 x 0.72773 = 95,387. For an ODU4 on
@@ -593,9 +601,10 @@ synchronized ``line_rst_n`` or the port's core reset, synchronized into line_clk
 reset while the port's core reset or the line reset, synchronized into core_clk, is low. A reset of either domain
 thus clears both sides of all three FIFOs, and with the 16-cycle minimum each side enters reset before the other
 leaves it. The two sides leave reset at different times. The line side keeps a ready level low until its framer
-flush ends. The core side issues no request and pushes no chunk until it has seen that level, through a
-synchronizer, low and then high after its own reset, because right after a core reset alone the synchronized
-level may still show the old high value.
+flush ends. The core side issues no request until it has seen that level, through a synchronizer, low and then
+high after its own reset, because right after a core reset alone the synchronized level may still show the old
+high value. Chunks played after the core side of the egress FIFO leaves reset are pushed and reach the framer,
+also while ``lrx_flush`` is high.
 
 Framer flush
 ~~~~~~~~~~~~
