@@ -71,6 +71,36 @@ top = "lupine_port_tb"
 files = ["model/lupine_model_pkg.sv", "tb/lupine_port_tb.sv"]
 plusargs = ["+test=stale"]
 
+# connection table writes between a phase's request decision and its launch
+[[extra_bench]]
+top = "lupine_port_tb"
+files = ["model/lupine_model_pkg.sv", "tb/lupine_port_tb.sv"]
+plusargs = ["+test=table_write"]
+
+# IMP_COUNT writes under traffic restart the round-robin below the new count
+[[extra_bench]]
+top = "lupine_port_tb"
+files = ["model/lupine_model_pkg.sv", "tb/lupine_port_tb.sv"]
+plusargs = ["+test=imp_count"]
+
+# no framer request and no egress beat of a played chunk as a core or line reset begins
+[[extra_bench]]
+top = "lupine_port_tb"
+files = ["model/lupine_model_pkg.sv", "tb/lupine_port_tb.sv"]
+plusargs = ["+test=reset_quiet"]
+
+# quiet cycles after a playout free, and a restart two cycles before frx_up rises
+[[extra_bench]]
+top = "lupine_port_tb"
+files = ["model/lupine_model_pkg.sv", "tb/lupine_port_tb.sv"]
+plusargs = ["+test=link_restart"]
+
+# an ftx_credit pulse in the cycle in which the transmit counter loads
+[[extra_bench]]
+top = "lupine_port_tb"
+files = ["model/lupine_model_pkg.sv", "tb/lupine_port_tb.sv"]
+plusargs = ["+test=credit_load"]
+
 # the top's register file, which the partition's bench simulates around it
 [[macro]]
 name = "fakeregfile_128x64"

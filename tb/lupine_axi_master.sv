@@ -258,6 +258,48 @@ module lupine_axi_master (
     write_first = write_response_cycle < read_response_cycle;
   endtask
 
+  // arvalid stays high from the first read to the last handshake, so the slave starts each read as soon as it can
+  task automatic write_and_poll(lupine_access request);
+    int taken;
+    int waited;
+    write(request.address, request.data, request.response, request.strobe);
+    repeat (request.poll_delay)
+      @(posedge cfg_clk);
+    drive_point();
+    axi_arvalid = 1;
+    axi_araddr = request.read_address;
+    axi_arprot = 0;
+    taken = 0;
+    waited = 0;
+    while (request.poll_data.size() < request.polls) begin
+      @(posedge cfg_clk);
+      waited++;
+      if (axi_rvalid === 1'b1) begin
+        request.poll_data.push_back(axi_rdata);
+        request.poll_response.push_back(axi_rresp);
+        request.poll_cycle.push_back(env.core_cycle);
+      end
+      if (axi_arready === 1'b1 && taken < request.polls) begin
+        taken++;
+        reads_open++;
+        if (taken == request.polls)
+          fork
+            begin
+              drive_point();
+              axi_arvalid = 0;
+            end
+          join_none
+      end
+      if (waited > (RESPONSE_LIMIT + 4) * request.polls) begin
+        env.fail($sformatf("axi: %0d reads of %h after a write took more than %0d cycles", request.polls,
+                           request.read_address, waited));
+        drive_point();
+        axi_arvalid = 0;
+        return;
+      end
+    end
+  endtask
+
   // the one process that runs the bench's transactions, in order
   initial begin
     lupine_access request;
@@ -266,7 +308,9 @@ module lupine_axi_master (
       if (env == null || env.axi_requests.size() == 0)
         continue;
       request = env.axi_requests.pop_front();
-      if (request.both)
+      if (request.polls > 0)
+        write_and_poll(request);
+      else if (request.both)
         write_and_read(request.address, request.data, request.read_address, request.response, request.read_data,
                        request.read_response, request.write_first);
       else if (request.write)

@@ -12,6 +12,12 @@ package lupine_bench_pkg;
   localparam longint CORE_PERIOD_FS = 888900;
   localparam longint LINE_PERIOD_FS = 1221400;
 
+  // line cycles from a request to the latest start of its answer that the framer contract allows
+  localparam int ANSWER_LIMIT = 8;
+
+  // lowest port throughput, either direction, in Gb/s
+  localparam real PORT_GBPS_TARGET = 104.7;
+
   typedef struct {
     bit [63:0] header;
     bit [511:0] data;
@@ -42,6 +48,13 @@ package lupine_bench_pkg;
     longint answered;
     bit done;
 
+    // reads of read_address back to back after the write, the first poll_delay cfg cycles after its response
+    int polls;
+    int poll_delay;
+    bit [31:0] poll_data [$];
+    bit [1:0] poll_response [$];
+    longint poll_cycle [$];
+
     function new(bit write_access, bit [15:0] address_value, bit [31:0] data_value = 0, bit [3:0] strobe_value = 4'hF);
       write = write_access;
       both = 0;
@@ -50,6 +63,8 @@ package lupine_bench_pkg;
       strobe = strobe_value;
       read_address = address_value;
       done = 0;
+      polls = 0;
+      poll_delay = 0;
     endfunction
   endclass
 
@@ -111,6 +126,10 @@ package lupine_bench_pkg;
     bit framer_spray[PORT_COUNT];
     int discarded_down[PORT_COUNT];
     int link_resets[PORT_COUNT];
+
+    // a port with nothing to request or play: any request, ltx beat or output high on its removal is an error
+    bit line_quiet[PORT_COUNT];
+    bit port_removed[PORT_COUNT];
 
     // fabric record
     int occupancy[PORT_COUNT];
@@ -187,6 +206,8 @@ package lupine_bench_pkg;
         framer_spray[port] = 0;
         discarded_down[port] = 0;
         link_resets[port] = 0;
+        line_quiet[port] = 0;
+        port_removed[port] = 0;
         occupancy[port] = 0;
         pending_credits[port] = 0;
         receive_credits[port] = 0;

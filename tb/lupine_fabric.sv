@@ -47,6 +47,8 @@ module lupine_fabric (
   longint last_receive_beat [8];
   longint fall_deadline [8];
 
+  bit quiet_reported [8];
+
   logic next_credit [8];
   logic next_up [8];
   logic next_valid [8];
@@ -70,6 +72,7 @@ module lupine_fabric (
       fall_deadline[port] = -1;
       restarting[port] = 0;
       restart_since[port] = 0;
+      quiet_reported[port] = 0;
       up_low_since[port] = 0;
       next_credit[port] = 0;
       next_up[port] = 0;
@@ -303,6 +306,16 @@ module lupine_fabric (
       env.model.egress[port].beat(cycle + 1, next_first[port], next_header[port], next_data[port], env.model.slots);
   endfunction
 
+  // the top masks a removed port's outputs at once
+  function automatic void removed_side(int port);
+    if (!env.line_quiet[port] || !env.port_removed[port] || quiet_reported[port])
+      return;
+    if (ftx_valid[port] !== 1'b0 || ftx_first[port] !== 1'b0 || frx_up[port] !== 1'b0 || frx_credit[port] !== 1'b0) begin
+      quiet_reported[port] = 1;
+      env.fail($sformatf("port %0d: fabric outputs not low after its removal", port));
+    end
+  endfunction
+
   // every partition output is low in core reset, after the reset synchronizer
   function automatic void quiet_side(int port, longint cycle);
     if (reset_cycles > 4 && (ftx_valid[port] !== 1'b0 || frx_up[port] !== 1'b0 || frx_credit[port] !== 1'b0))
@@ -345,6 +358,7 @@ module lupine_fabric (
         transmit_side(port, env.core_cycle - 1);
         credit_side(port, env.core_cycle - 1);
         receive_side(port, env.core_cycle - 1);
+        removed_side(port);
         env.model.egress[port].tick(env.core_cycle, env.model.slots);
         env.egress_timeout(port, env.core_cycle);
       end

@@ -48,6 +48,8 @@ module lupine_framer #(
   int reset_hold;
   int core_hold;
   bit spray_in_reset;
+  bit quiet_request_seen;
+  bit quiet_beat_seen;
 
   logic next_valid;
   logic next_first;
@@ -70,6 +72,8 @@ module lupine_framer #(
     reset_hold = 0;
     core_hold = 0;
     spray_in_reset = 0;
+    quiet_request_seen = 0;
+    quiet_beat_seen = 0;
     egress_beat = 0;
     next_valid = 0;
     next_first = 0;
@@ -194,6 +198,11 @@ module lupine_framer #(
 
   function automatic void take_request(int channel);
     longint ready;
+    if (env.line_quiet[PORT] && !quiet_request_seen) begin
+      quiet_request_seen = 1;
+      env.fail($sformatf("framer %0d: request for channel %0d from a port with no active phase and no answer due", PORT,
+                         channel));
+    end
     if (lrx_flush)
       env.fail($sformatf("framer %0d: request for channel %0d while lrx_flush is high", PORT, channel));
     if (reset_hold > RESET_GRACE)
@@ -301,6 +310,15 @@ module lupine_framer #(
       else if (lrx_req !== 1'b0 && !env.line_reset_held[PORT] && !env.core_reset_held)
         env.fail($sformatf("framer %0d: lrx_req is unknown", PORT));
       flush();
+      if (!env.line_quiet[PORT]) begin
+        quiet_request_seen = 0;
+        quiet_beat_seen = 0;
+      end
+      else if ((ltx_valid !== 1'b0 || ltx_first !== 1'b0) && !quiet_beat_seen) begin
+        quiet_beat_seen = 1;
+        env.fail($sformatf("ltx %0d: ltx_valid %b, ltx_first %b and channel %0d while no chunk is played", PORT, ltx_valid,
+                           ltx_first, ltx_chan));
+      end
       if (ltx_valid === 1'b1) begin
         if (reset_hold > RESET_GRACE)
           env.fail($sformatf("ltx %0d: beat while the line reset is held", PORT));

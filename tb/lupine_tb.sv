@@ -456,6 +456,12 @@ module lupine_tb;
 
   int imp_setting [8] = '{3, 1, 128, 7, 0, 12, 64, 5};
 
+  // first reads of PORT_STATUS after a PORT_PROVISION write, one cfg cycle apart, enough to span a read's period
+  localparam int STATUS_OFFSETS = 8;
+
+  // removals of an idle port, each at another phase of its line clock against the core clock
+  localparam int QUIET_ROUNDS = 8;
+
   function automatic logic [15:0] port_address(int port, logic [11:0] offset);
     return 16'((port + 1) * 4096) | 16'(offset);
   endfunction
@@ -566,19 +572,83 @@ module lupine_tb;
     cycles(48);
   endtask
 
-  task automatic provision(logic [7:0] mask);
+  // PORT_STATUS after a PORT_PROVISION write: a port being provisioned is busy until it is active and never both,
+  // a port being removed is inactive at once, and the band gate is open while a port is busy or active
+  function automatic void judge_sequence(logic [7:0] previous, logic [7:0] mask, logic [31:0] status,
+                                         ref logic [7:0] risen, ref logic [7:0] settled);
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      if (mask[port] && !previous[port]) begin
+        if (status[port] && status[8 + port])
+          env.fail($sformatf("PORT_STATUS %h: port %0d busy and active together while it is provisioned", status, port));
+        else if (status[port])
+          risen[port] = 1;
+        else if (risen[port])
+          env.fail($sformatf("PORT_STATUS %h: port %0d inactive again while it is provisioned", status, port));
+        else if (!status[8 + port])
+          env.fail($sformatf("PORT_STATUS %h: port %0d neither busy nor active while it is provisioned", status, port));
+      end
+      else if (!mask[port] && previous[port]) begin
+        if (status[port])
+          env.fail($sformatf("PORT_STATUS %h: port %0d still active after its removal was written", status, port));
+        if (!status[8 + port])
+          settled[port] = 1;
+        else if (settled[port])
+          env.fail($sformatf("PORT_STATUS %h: port %0d busy again after its removal ended", status, port));
+      end
+      else if (status[port] !== previous[port] || status[8 + port] !== 1'b0) begin
+        env.fail($sformatf("PORT_STATUS %h: port %0d changed by a write that leaves it as it was", status, port));
+      end
+    end
+    if (status[15:0] != 0 && status[16] !== 1'b1)
+      env.fail($sformatf("PORT_STATUS %h: band gate closed while a port is busy or active", status));
+    if (status[31:17] !== 0)
+      env.fail($sformatf("PORT_STATUS %h: bits above 16 set", status));
+  endfunction
+
+  // a delay of 0 or more reads PORT_STATUS back to back from the write on, the first read that many cfg cycles
+  // after the write response
+  task automatic provision(logic [7:0] mask, int delay = -1);
     logic [31:0] status;
+    logic [7:0] previous;
     logic [7:0] changed;
+    logic [7:0] risen;
+    logic [7:0] settled;
+    lupine_access request;
+    string offsets;
     int polls;
-    changed = mask ^ env.model.registers.active;
+    previous = env.model.registers.active;
+    changed = mask ^ previous;
+    risen = 0;
+    settled = 0;
     for (int port = 0; port < PORT_COUNT; port++)
       if (changed[port] && !mask[port])
         env.port_reset_held[port] = 1;
-    register_write(TOP_PORT_PROVISION, mask);
+    request = env.write_request(TOP_PORT_PROVISION, mask, 4'hF);
+    if (delay >= 0) begin
+      request.read_address = TOP_PORT_STATUS;
+      request.polls = 8;
+      request.poll_delay = delay;
+    end
+    access(request);
+    env.judge_write(request);
+    for (int port = 0; port < PORT_COUNT; port++)
+      if (changed[port])
+        env.port_removed[port] = !mask[port];
     env.model.registers.busy = changed;
+    offsets = "";
+    foreach (request.poll_data[index]) begin
+      if (request.poll_response[index] !== RESPONSE_OKAY)
+        env.fail($sformatf("axi read of PORT_STATUS: response %b", request.poll_response[index]));
+      judge_sequence(previous, mask, request.poll_data[index], risen, settled);
+      offsets = {offsets, $sformatf(" %0d", request.poll_cycle[index] - u_axi.write_response_cycle)};
+    end
+    if (delay >= 0)
+      env.note($sformatf("PORT_STATUS read back to back after writing %h, answered %s cycles after the write", mask,
+                         offsets));
     polls = 0;
     do begin
       register_read_raw(TOP_PORT_STATUS, status);
+      judge_sequence(previous, mask, status, risen, settled);
       polls++;
     end while ((status[7:0] !== mask || status[15:8] !== 0) && polls < 100);
     if (polls >= 100)
@@ -708,6 +778,12 @@ module lupine_tb;
         register_write(port_address(source, PORT_CONNECTION + 12'(4 * phase)), 0);
   endtask
 
+  task automatic disconnect_egress(int destination, int count, int offset);
+    for (int phase = 0; phase < PHASE_COUNT; phase++)
+      if (phase_in_spread(phase, count, offset))
+        register_write(port_address(destination, PORT_CALENDAR + 12'(4 * phase)), 0);
+  endtask
+
   task automatic check_counters(int port, logic [11:0] offsets [$]);
     logic [31:0] value;
     foreach (offsets[index])
@@ -814,6 +890,8 @@ module lupine_tb;
         env.fail($sformatf("port %0d sent %0d AIS chunks in the measured window", port, env.window_ais[port]));
     end
     $display("FIGURE port_gbps %.3f", lowest);
+    if (lowest < PORT_GBPS_TARGET)
+      env.fail($sformatf("the lowest port carries %.3f Gb/s, below the target of %.1f Gb/s", lowest, PORT_GBPS_TARGET));
   endtask
 
   task automatic test_workload();
@@ -824,6 +902,12 @@ module lupine_tb;
     bring_up(8'hFF, 24);
     for (int port = 0; port < PORT_COUNT; port++)
       connect(port, port + 1, (port + 3) % 8, (port + 3) % 8 + 2, 94, 0, 104.79);
+    // every framer starts each answer at the latest cycle its contract allows
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      env.framer_latency_min[port] = ANSWER_LIMIT;
+      env.framer_latency_max[port] = ANSWER_LIMIT;
+      env.framer_combine[port] = 0;
+    end
     env.fabric_latency = 16;
     env.fabric_skew = 24;
     start_traffic();
@@ -1815,11 +1899,53 @@ module lupine_tb;
     check_port_counters(0, '{1, 4});
     check_port_counters(1, '{2, 3});
     check_drained(8'h03);
+
+    // port 0 removed several times once both its directions are idle, each time at another phase of its line clock
+    for (int port = 0; port < 2; port++) begin
+      env.ingress_gap_until[port] = longint'(1) << 40;
+      env.resync_egress(port, longint'(1) << 40);
+    end
+    quiet_removal(16, 0, 0);
+    for (int round = 1; round < QUIET_ROUNDS; round++) begin
+      env.receive_paused[0] = 1;
+      provision(8'h03);
+      configure_port(0);
+      connect(0, 1, 1, 2, 4, round, 4.0);
+      connect(1, 3, 0, 4, 4, round + 5, 4.0);
+      env.receive_paused[0] = 0;
+      env.framer_running[0] = 1;
+      env.framer_running[1] = 1;
+      cycles(500);
+      quiet_removal(4, round, round);
+    end
+  endtask
+
+  // from the removal on the port has no request to send, no chunk to play and every output low
+  task automatic quiet_removal(int count, int offset, int shift);
+    env.framer_running[0] = 0;
+    env.framer_running[1] = 0;
+    disconnect_ingress(0, count, offset);
+    disconnect_ingress(1, count, offset + 5);
+    cycles(4 * 60);
+    disconnect_egress(0, count, offset + 5);
+    cycles(400 + 2 * shift);
+    env.line_quiet[0] = 1;
+    provision(8'h02);
+    cycles(100);
+    env.line_quiet[0] = 0;
   endtask
 
   task automatic test_provision();
     logic [31:0] value;
     cycle_limit = 40000;
+
+    // one port at a time from none, PORT_STATUS read back to back from each write on, from a later cycle each time
+    reset_all();
+    for (int delay = 0; delay < STATUS_OFFSETS; delay++) begin
+      provision(8'(1 << (delay % PORT_COUNT)), delay);
+      provision(8'h00, delay);
+    end
+
     bring_up(8'h03, 24);
     connect(0, 1, 1, 2, 94, 0, 104.79);
     connect(1, 3, 0, 4, 94, 0, 104.79);
