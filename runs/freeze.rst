@@ -81,3 +81,14 @@ Changes after the freeze
        when their pins came late, and by up to 16.8 ps into the core-domain synchronizers when they came early. No
        balance of the two paths passed both, since 5% OCV on the two unshared trunks takes some 25 ps of each side.
      - the top's bench (25 of 25) and mutants (sign-off's bench and mutants checks on the changed RTL)
+   * - The launch takes the active bit, channel and destination kept at the request decision (a decision table of
+       16 rows by launch slot), in place of a second table read. An IMP_COUNT write restarts the intermediate
+       port at 0, with its ``csr_ready`` two cycles later. The request admission compares the answer rows of the
+       request phase itself. A pulse on ``ftx_credit`` in the load cycle is ignored. ``frx_up`` does not rise in
+       a cycle whose event restarts the quiet count. The pointers and counts that cross a clock return to 0 only
+       once the other side is in reset. PORT_STATUS busy is a register beside active.
+     - Failing tests: the partition's runs table_write, imp_count, link_restart and credit_load, and the top's
+       workload (104.272 Gb/s against 104.7 with a framer at the latest answer its contract allows), provision
+       (a status read with neither busy nor active) and resets (a framer request after a quiet port's removal).
+     - the same runs, both benches and the partition's extra benches (sign-off's bench, coverage and mutants
+       checks), and a whole sign-off run of each level on the new layouts

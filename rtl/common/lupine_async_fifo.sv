@@ -3,6 +3,7 @@ module lupine_async_fifo #(
   parameter int DEPTH_LOG2 = 3
 ) (input  logic                  write_clk,
   input  logic                  write_reset_n,
+  input  logic                  write_clear_n,
   input  logic                  write_valid,
   input  logic [WIDTH-1:0]      write_data,
   output logic                  write_full,
@@ -10,6 +11,7 @@ module lupine_async_fifo #(
 
   input  logic                  read_clk,
   input  logic                  read_reset_n,
+  input  logic                  read_clear_n,
   output logic                  head_valid,
   output logic [WIDTH-1:0]      head_data,
   input  logic                  head_pop,
@@ -55,8 +57,10 @@ module lupine_async_fifo #(
   assign write_full        = write_count[DEPTH_LOG2];
   assign push              = write_valid & ~write_full & write_reset_n;
 
+  // a side in reset stops at once, but its pointer returns to 0 only on the clear, which waits until the
+  // other side is in reset too
   always_ff @(posedge write_clk) begin
-    if (!write_reset_n) begin
+    if (!write_clear_n) begin
       write_pointer <= '0;
       write_gray    <= '0;
     end else if (push) begin
@@ -94,7 +98,7 @@ module lupine_async_fifo #(
   assign pop                = head_pop & head_valid;
 
   always_ff @(posedge read_clk) begin
-    if (!read_reset_n) begin
+    if (!read_clear_n) begin
       read_pointer <= '0;
       read_gray    <= '0;
     end else if (pop) begin

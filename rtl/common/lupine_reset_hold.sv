@@ -2,10 +2,10 @@ module lupine_reset_hold (
   input  logic clk,
   input  logic reset_n,
   input  logic other_clear_n,
-  output logic hold
+  output logic hold,
+  output logic acknowledged
 );
 
-  logic       acknowledged;
   logic [2:0] count;
 
   // the first samples of other_clear_n after the reset may predate it, so they are not taken as the answer.

@@ -65,7 +65,8 @@ module egress_credit #(
     end
   end
 
-  // quiet time since the last beat received, entry freed, credit sent or restart
+  // quiet time since the last beat received, entry freed, credit sent or restart. An event in the cycle of the
+  // rise decision restarts the count, so it also stops the rise
   assign activity = arrival_q | release_q | playout_credit | frx_credit | fall | restart;
   assign quiet    = quiet_count == COUNT_WIDTH'(QUIET);
 
@@ -94,7 +95,7 @@ module egress_credit #(
       frx_up <= 1'b0;
     end else if (restart) begin
       frx_up <= 1'b0;
-    end else if (!frx_up && quiet && entry_occupied == 32'd0) begin
+    end else if (!frx_up && quiet && !activity && entry_occupied == 32'd0) begin
       frx_up <= 1'b1;
     end
   end

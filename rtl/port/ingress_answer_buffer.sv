@@ -2,6 +2,7 @@ module ingress_answer_buffer #(
   parameter int ROWS_LOG2 = 4
 ) (input  logic                 line_clk,
   input  logic                 line_clear_n,
+  input  logic                 line_pointer_clear_n,
   input  logic                 beat_write,
   input  logic [ROWS_LOG2-1:0] beat_row,
   input  logic [1:0]           beat_index,
@@ -13,6 +14,7 @@ module ingress_answer_buffer #(
 
   input  logic                 core_clk,
   input  logic                 core_clear_n,
+  input  logic                 core_pointer_clear_n,
   output logic [ROWS_LOG2:0]   head_pointer,
   output logic [ROWS_LOG2:0]   visible_rows,
   output logic                 head_empty,
@@ -66,11 +68,13 @@ module ingress_answer_buffer #(
   assign write_row         = write_pointer[ROWS_LOG2-1:0];
   assign write_rows_used   = write_pointer - free_pointer_seen;
 
+  // the pointers that cross return to 0 only once the other side is clear too, so that neither side reads a
+  // cleared pointer as new rows
   always_ff @(posedge line_clk) begin
-    if (!line_clear_n) begin
+    if (!line_pointer_clear_n) begin
       write_pointer <= '0;
       write_gray    <= '0;
-    end else if (commit) begin
+    end else if (commit && line_clear_n) begin
       write_pointer <= write_pointer + 1'b1;
       write_gray    <= to_gray(write_pointer + 1'b1);
     end
@@ -109,12 +113,18 @@ module ingress_answer_buffer #(
   assign write_pointer_seen = to_binary(write_gray_seen);
 
   always_ff @(posedge core_clk) begin
-    if (!core_clear_n) begin
+    if (!core_pointer_clear_n) begin
       head_pointer <= '0;
+    end else if (core_clear_n) begin
+      head_pointer <= head_pointer + ROWS_LOG2'(head_advance);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_clear_n) begin
       visible_rows <= '0;
       head_empty   <= 1'b0;
     end else begin
-      head_pointer <= head_pointer + ROWS_LOG2'(head_advance);
       visible_rows <= write_pointer_seen - head_pointer - (ROWS_LOG2 + 1)'(head_advance);
       head_empty   <= row_empty[head_pointer[ROWS_LOG2-1:0] + ROWS_LOG2'(head_advance)];
     end
@@ -124,10 +134,10 @@ module ingress_answer_buffer #(
   assign free_target = reading ? reading_pointer : head_pointer;
 
   always_ff @(posedge core_clk) begin
-    if (!core_clear_n) begin
+    if (!core_pointer_clear_n) begin
       free_pointer <= '0;
       free_gray    <= '0;
-    end else if (free_pointer != free_target) begin
+    end else if (core_clear_n && free_pointer != free_target) begin
       free_pointer <= free_pointer + 1'b1;
       free_gray    <= to_gray(free_pointer + 1'b1);
     end

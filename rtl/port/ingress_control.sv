@@ -12,6 +12,7 @@ module ingress_control #(
   input  logic                 aligned,
   input  logic                 flush_seen,
   input  logic [7:0]           imp_count,
+  input  logic                 imp_restart,
   input  logic                 ftx_credit,
   input  logic                 ftx_up,
   input  logic                 frx_up,
@@ -47,8 +48,9 @@ module ingress_control #(
   output logic [5:0]           ftx_credits
 );
 
-  localparam int TAGS       = (1 << ROWS_LOG2) - 1;
-  localparam int TAG_COUNTW = $clog2(TAGS + 1);
+  localparam int TAGS         = (1 << ROWS_LOG2) - 1;
+  localparam int TAG_COUNTW   = $clog2(TAGS + 1);
+  localparam int DECIDED_LOG2 = $clog2(LOOKAHEAD + 1);
 
   logic                  entry_active;
   logic [5:0]            entry_channel;
@@ -70,7 +72,14 @@ module ingress_control #(
   logic                  head_late;
   logic [15:0]           head_distance;
   logic [15:0]           reference;
-  logic [ROWS_LOG2:0]    outstanding;
+  logic [ROWS_LOG2:0]    admit_rows;
+  logic                  tag_room;
+  logic                  request_room;
+
+  logic                  launch_read;
+  logic                  decided_active;
+  logic [5:0]            decided_channel;
+  logic [6:0]            decided_destination;
 
   logic                  head_visible;
   logic                  consume;
@@ -78,10 +87,11 @@ module ingress_control #(
   logic                  launch_active;
   logic                  send;
   logic                  request_ok;
-  logic                  request_allowed;
 
   logic                  credit_q;
+  logic                  credit_counted;
   logic                  up_q;
+  logic                  reload_q;
   logic                  armed;
   logic                  reload;
   logic [6:0]            intermediate;
@@ -91,11 +101,12 @@ module ingress_control #(
   assign entry_channel     = lookup_entry[12:7];
   assign entry_destination = lookup_entry[6:0];
 
-  // schedule: launch decision in phase 1 for the next slot, request in phase 3 for slot + LOOKAHEAD.
-  // the table lookup takes three cycles, so the index of phase 2 serves the next phase 1 and that of phase 0 serves phase 3
-  assign lookup_index  = phase[1] ? 7'(slot + 16'd2) : 7'(slot + 16'(LOOKAHEAD));
+  // schedule: request decision in phase 3 for slot + LOOKAHEAD, launch decision in phase 1 for the next slot.
+  // the table lookup takes three cycles, so the index of phase 0 serves phase 3
+  assign lookup_index  = 7'(slot + 16'(LOOKAHEAD));
   assign decide        = running && phase == 2'd1;
   assign request_phase = running && phase == 2'd3;
+  assign launch_read   = phase == 2'd0;
 
   // the lookup pipeline holds entries of the old count for a few cycles after alignment
   always_ff @(posedge clk) begin
@@ -138,24 +149,41 @@ module ingress_control #(
 
   always_ff @(posedge clk) begin
     if (!clear_n) begin
-      head_due    <= 1'b0;
-      head_late   <= 1'b0;
-      outstanding <= '0;
+      head_due  <= 1'b0;
+      head_late <= 1'b0;
     end else begin
-      head_due    <= head_present && head_distance == 16'd0;
-      head_late   <= head_present && head_distance[15];
-      outstanding <= (ROWS_LOG2 + 1)'(tag_count) - visible_rows;
+      head_due  <= head_present && head_distance == 16'd0;
+      head_late <= head_present && head_distance[15];
     end
   end
 
+  // what each request decision chose, kept by launch slot until its launch decision
+  ingress_decision_table #(
+    .ROWS_LOG2 (DECIDED_LOG2)
+  ) u_decisions (
+    .clk               (clk),
+    .reset_n           (reset_n),
+    .running           (running),
+    .write             (request_phase),
+    .write_row         (DECIDED_LOG2'(slot + 16'(LOOKAHEAD))),
+    .write_active      (entry_active),
+    .write_channel     (entry_channel),
+    .write_destination (entry_destination),
+    .read              (launch_read),
+    .read_row          (DECIDED_LOG2'(slot + 16'd1)),
+    .read_active       (decided_active),
+    .read_channel      (decided_channel),
+    .read_destination  (decided_destination)
+  );
+
   assign head_visible = visible_rows != '0;
-  assign consume      = decide && clear_n && head_due && head_visible;
+  assign consume      = decide && clear_n && decided_active && head_due && head_visible;
   assign drop         = (decide || request_phase) && clear_n && head_late && head_visible;
   assign tag_pop      = consume || drop;
   assign head_advance = tag_pop;
 
   // launch
-  assign launch_active = decide && entry_active;
+  assign launch_active = decide && decided_active;
   assign send          = launch_active && up_q && ftx_credits != 6'd0;
 
   always_ff @(posedge clk) begin
@@ -171,35 +199,43 @@ module ingress_control #(
       cell_start        <= send;
       cell_data         <= send && consume && !head_empty;
       cell_slot         <= slot + 16'd1;
-      cell_destination  <= entry_destination;
-      cell_channel      <= consume ? head_channel : entry_channel;
+      cell_destination  <= decided_destination;
+      cell_channel      <= decided_channel;
       cell_intermediate <= intermediate;
       cell_pointer      <= head_pointer;
     end
   end
 
-  // intermediate port, round robin over the launched cells
+  // intermediate port, round robin over the launched cells, restarted at 0 by every IMP_COUNT write
   assign intermediate_count = imp_count == 8'd0 ? 8'd1 : imp_count;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      intermediate <= '0;
+    end else if (imp_restart) begin
       intermediate <= '0;
     end else if (send) begin
       intermediate <= 8'(intermediate) + 8'd1 >= intermediate_count ? 7'd0 : intermediate + 7'd1;
     end
   end
 
-  // requests, with the admission registered one cycle ahead of phase 3
+  // requests, admitted while fewer than OUTSTANDING_LIMIT tags lack a visible answer row. The tag count moves only
+  // at the ends of phases 1 and 3 and the request FIFO only fills in phase 3, so their terms are registered in
+  // phase 2, and only the rows of phase 3 itself are compared in that cycle
   always_ff @(posedge clk) begin
     if (!clear_n) begin
-      request_allowed <= 1'b0;
+      admit_rows   <= '0;
+      tag_room     <= 1'b0;
+      request_room <= 1'b0;
     end else begin
-      request_allowed <= !flush_seen && outstanding < (ROWS_LOG2 + 1)'(OUTSTANDING_LIMIT)
-                         && tag_count < TAG_COUNTW'(TAGS) && !request_full;
+      admit_rows   <= 32'(tag_count) < OUTSTANDING_LIMIT ? '0
+                      : (ROWS_LOG2 + 1)'(32'(tag_count) - OUTSTANDING_LIMIT + 1);
+      tag_room     <= tag_count < TAG_COUNTW'(TAGS);
+      request_room <= !request_full;
     end
   end
 
-  assign request_ok      = clear_n && request_allowed;
+  assign request_ok      = clear_n && !flush_seen && visible_rows >= admit_rows && tag_room && request_room;
   assign tag_push        = request_phase && entry_active && request_ok;
   assign request_push    = tag_push;
   assign request_channel = entry_channel;
@@ -209,15 +245,18 @@ module ingress_control #(
     if (!reset_n) begin
       credit_q <= 1'b0;
       up_q     <= 1'b0;
+      reload_q <= 1'b0;
     end else begin
       credit_q <= ftx_credit;
       up_q     <= ftx_up;
+      reload_q <= reload;
     end
   end
 
   // the full count once per rise of ftx_up or reset, and only while our own frx_up is high.
-  // until then the count is 0 and credits are ignored
-  assign reload = armed && up_q && frx_up;
+  // until then the count is 0 and credits are ignored, and so is a pulse on the pins in the load cycle
+  assign reload         = armed && up_q && frx_up;
+  assign credit_counted = credit_q && !reload_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -236,10 +275,10 @@ module ingress_control #(
     end else if (!up_q || armed) begin
       ftx_credits           <= reload ? 6'd32 : 6'd0;
       credit_overflow_event <= 1'b0;
-    end else if (credit_q && !send && ftx_credits == 6'd32) begin
+    end else if (credit_counted && !send && ftx_credits == 6'd32) begin
       credit_overflow_event <= 1'b1;
     end else begin
-      ftx_credits           <= ftx_credits + 6'(credit_q) - 6'(send);
+      ftx_credits           <= ftx_credits + 6'(credit_counted) - 6'(send);
       credit_overflow_event <= 1'b0;
     end
   end
@@ -257,9 +296,9 @@ module ingress_control #(
     end else begin
       launch_event    <= send;
       launch_idle     <= send && !(consume && !head_empty);
-      launch_channel  <= !send ? 6'd0 : consume ? head_channel : entry_channel;
-      late_event      <= drop || (consume && !entry_active);
-      late_channel    <= drop || (consume && !entry_active) ? head_channel : 6'd0;
+      launch_channel  <= send ? decided_channel : 6'd0;
+      late_event      <= drop;
+      late_channel    <= drop ? head_channel : 6'd0;
       skipped_event   <= request_phase && entry_active && !request_ok;
       no_credit_event <= launch_active && !send;
     end

@@ -3,6 +3,7 @@ module ingress_line #(
 ) (
   input  logic                 clk,
   input  logic                 clear_n,
+  input  logic                 pointer_clear_n,
 
   output logic                 lrx_req,
   output logic [5:0]           lrx_req_chan,
@@ -145,10 +146,10 @@ module ingress_line #(
 
   // protocol errors cross to the core clock as a gray count
   always_ff @(posedge clk) begin
-    if (!clear_n) begin
+    if (!pointer_clear_n) begin
       error_count <= '0;
       error_gray  <= '0;
-    end else if (error) begin
+    end else if (error && clear_n) begin
       error_count <= error_count + 3'd1;
       error_gray  <= (error_count + 3'd1) ^ ((error_count + 3'd1) >> 1);
     end

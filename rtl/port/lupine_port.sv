@@ -91,6 +91,7 @@ module lupine_port #(
 
   logic [6:0]  port_id;
   logic [7:0]  imp_count;
+  logic        imp_restart;
   logic        conn_write;
   logic [6:0]  conn_index;
   logic [13:0] conn_wdata;
@@ -158,6 +159,7 @@ module lupine_port #(
     .frx_up                (frx_up),
     .port_id               (port_id),
     .imp_count             (imp_count),
+    .imp_restart           (imp_restart),
     .conn_write            (conn_write),
     .conn_index            (conn_index),
     .conn_wdata            (conn_wdata),
@@ -248,6 +250,7 @@ module lupine_port #(
     .csr_error             (csr_error),
     .port_id               (port_id),
     .imp_count             (imp_count),
+    .imp_restart           (imp_restart),
     .conn_write            (conn_write),
     .conn_index            (conn_index),
     .conn_wdata            (conn_wdata),

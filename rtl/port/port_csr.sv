@@ -14,6 +14,7 @@ module port_csr #(
 
   output logic [6:0]  port_id,
   output logic [7:0]  imp_count,
+  output logic        imp_restart,
 
   output logic        conn_write,
   output logic [6:0]  conn_index,
@@ -294,6 +295,7 @@ module port_csr #(
 
   assign issue_write    = access_valid & access_write;
   assign issue_read     = access_valid & ~access_write;
+  assign imp_restart    = issue_write && access_kind == ACCESS_IMP_COUNT;
   assign access_channel = access_index[5:0];
 
   assign conn_write     = issue_write && access_kind == ACCESS_CONNECTION;
@@ -327,20 +329,25 @@ module port_csr #(
   logic        port_counter_settled;
   logic [31:0] port_counter_read;
   logic        port_counter_read_settled;
+  logic [1:0]  restart_wait;
   logic        connection_wait;
   logic        port_counter_wait;
   logic        calendar_wait;
   logic        weight_wait;
   logic        counter_wait;
 
+  // an IMP_COUNT write is answered two cycles late, so that the cell decided before the restart is on the ftx pins
+  // before csr_ready and every cell from the cycle of csr_ready on follows the restart
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      restart_wait      <= 2'd0;
       connection_wait   <= 1'b0;
       port_counter_wait <= 1'b0;
       calendar_wait     <= 1'b0;
       weight_wait       <= 1'b0;
       counter_wait      <= 1'b0;
     end else begin
+      restart_wait      <= {restart_wait[0], imp_restart};
       connection_wait   <= issue_read && access_kind == ACCESS_CONNECTION;
       port_counter_wait <= (issue_read && access_kind == ACCESS_PORT_COUNTER) |
                            (port_counter_wait & ~port_counter_read_settled);
@@ -390,17 +397,19 @@ module port_csr #(
     endcase
   end
 
-  assign immediate = access_valid && (access_write ||
-                                      access_kind == ACCESS_ERROR ||
-                                      access_kind == ACCESS_PORT_ID ||
-                                      access_kind == ACCESS_IMP_COUNT ||
-                                      access_kind == ACCESS_LINK_STATUS);
+  assign immediate = access_valid && !imp_restart && (access_write ||
+                                                      access_kind == ACCESS_ERROR ||
+                                                      access_kind == ACCESS_PORT_ID ||
+                                                      access_kind == ACCESS_IMP_COUNT ||
+                                                      access_kind == ACCESS_LINK_STATUS);
 
   always_comb begin
     respond  = 1'b1;
     response = 32'd0;
     if (immediate) begin
       response = access_write ? 32'd0 : immediate_data;
+    end else if (restart_wait[1]) begin
+      response = 32'd0;
     end else if (port_counter_wait && port_counter_read_settled) begin
       response = port_counter_read;
     end else if (connection_wait) begin

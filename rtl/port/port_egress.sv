@@ -317,18 +317,22 @@ module port_egress #(
 
   logic         fifo_core_clear_n;
   logic         fifo_line_clear_n;
+  logic         fifo_core_pointer_clear_n;
+  logic         fifo_line_pointer_clear_n;
   logic         fifo_full;
   logic         head_valid;
   logic [520:0] head_data;
   logic         head_pop;
 
   lupine_reset_bridge u_reset_bridge (
-    .clk_a     (core_clk),
-    .reset_a_n (core_rst_n),
-    .clear_a_n (fifo_core_clear_n),
-    .clk_b     (line_clk),
-    .reset_b_n (line_reset_n),
-    .clear_b_n (fifo_line_clear_n)
+    .clk_a             (core_clk),
+    .reset_a_n         (core_rst_n),
+    .clear_a_n         (fifo_core_clear_n),
+    .pointer_clear_a_n (fifo_core_pointer_clear_n),
+    .clk_b             (line_clk),
+    .reset_b_n         (line_reset_n),
+    .clear_b_n         (fifo_line_clear_n),
+    .pointer_clear_b_n (fifo_line_pointer_clear_n)
   );
 
   // a chunk that meets a full or clearing fifo is dropped and counted
@@ -340,12 +344,14 @@ module port_egress #(
   ) u_fifo (
     .write_clk     (core_clk),
     .write_reset_n (fifo_core_clear_n),
+    .write_clear_n (fifo_core_pointer_clear_n),
     .write_valid   (push_valid),
     .write_data    (push_chunk),
     .write_full    (fifo_full),
     .write_count   (),
     .read_clk      (line_clk),
     .read_reset_n  (fifo_line_clear_n),
+    .read_clear_n  (fifo_line_pointer_clear_n),
     .head_valid    (head_valid),
     .head_data     (head_data),
     .head_pop      (head_pop),

@@ -32,6 +32,7 @@ module port_ingress #(
 
   input  logic [6:0]   port_id,
   input  logic [7:0]   imp_count,
+  input  logic         imp_restart,
 
   input  logic         conn_write,
   input  logic [6:0]   conn_index,
@@ -55,6 +56,8 @@ module port_ingress #(
 
   logic                 core_clear_n;
   logic                 line_clear_n;
+  logic                 core_pointer_clear_n;
+  logic                 line_pointer_clear_n;
 
   logic [15:0]          slot;
   logic [1:0]           phase;
@@ -101,12 +104,14 @@ module port_ingress #(
 
   // a reset of either clock domain clears both sides of the crossings
   lupine_reset_bridge u_reset_bridge (
-    .clk_a     (core_clk),
-    .reset_a_n (core_rst_n),
-    .clear_a_n (core_clear_n),
-    .clk_b     (line_clk),
-    .reset_b_n (line_reset_n),
-    .clear_b_n (line_clear_n)
+    .clk_a             (core_clk),
+    .reset_a_n         (core_rst_n),
+    .clear_a_n         (core_clear_n),
+    .pointer_clear_a_n (core_pointer_clear_n),
+    .clk_b             (line_clk),
+    .reset_b_n         (line_reset_n),
+    .clear_b_n         (line_clear_n),
+    .pointer_clear_b_n (line_pointer_clear_n)
   );
 
   // slot counter inputs
@@ -146,6 +151,7 @@ module port_ingress #(
     .aligned               (aligned),
     .flush_seen            (flush_pending),
     .imp_count             (imp_count),
+    .imp_restart           (imp_restart),
     .ftx_credit            (ftx_credit),
     .ftx_up                (ftx_up),
     .frx_up                (frx_up),
@@ -208,12 +214,14 @@ module port_ingress #(
   ) u_requests (
     .write_clk     (core_clk),
     .write_reset_n (core_clear_n),
+    .write_clear_n (core_pointer_clear_n),
     .write_valid   (request_push),
     .write_data    (request_channel),
     .write_full    (request_full),
     .write_count   (),
     .read_clk      (line_clk),
     .read_reset_n  (line_clear_n),
+    .read_clear_n  (line_pointer_clear_n),
     .head_valid    (request_valid),
     .head_data     (request_head),
     .head_pop      (request_pop),
@@ -224,27 +232,29 @@ module port_ingress #(
   ingress_answer_buffer #(
     .ROWS_LOG2 (ROWS_LOG2)
   ) u_answers (
-    .line_clk        (line_clk),
-    .line_clear_n    (line_clear_n),
-    .beat_write      (beat_write),
-    .beat_row        (beat_row),
-    .beat_index      (beat_index),
-    .beat_data       (beat_data),
-    .commit          (commit),
-    .commit_empty    (commit_empty),
-    .write_row       (write_row),
-    .write_rows_used (write_rows_used),
-    .core_clk        (core_clk),
-    .core_clear_n    (core_clear_n),
-    .head_pointer    (head_pointer),
-    .visible_rows    (visible_rows),
-    .head_empty      (head_empty),
-    .head_advance    (head_advance),
-    .reading         (reading),
-    .reading_pointer (reading_pointer),
-    .read_row        (read_row),
-    .read_beat       (read_beat),
-    .read_data       (read_data)
+    .line_clk             (line_clk),
+    .line_clear_n         (line_clear_n),
+    .line_pointer_clear_n (line_pointer_clear_n),
+    .beat_write           (beat_write),
+    .beat_row             (beat_row),
+    .beat_index           (beat_index),
+    .beat_data            (beat_data),
+    .commit               (commit),
+    .commit_empty         (commit_empty),
+    .write_row            (write_row),
+    .write_rows_used      (write_rows_used),
+    .core_clk             (core_clk),
+    .core_clear_n         (core_clear_n),
+    .core_pointer_clear_n (core_pointer_clear_n),
+    .head_pointer         (head_pointer),
+    .visible_rows         (visible_rows),
+    .head_empty           (head_empty),
+    .head_advance         (head_advance),
+    .reading              (reading),
+    .reading_pointer      (reading_pointer),
+    .read_row             (read_row),
+    .read_beat            (read_beat),
+    .read_data            (read_data)
   );
 
   ingress_line #(
@@ -252,6 +262,7 @@ module port_ingress #(
   ) u_line (
     .clk             (line_clk),
     .clear_n         (line_clear_n),
+    .pointer_clear_n (line_pointer_clear_n),
     .lrx_req         (lrx_req),
     .lrx_req_chan    (lrx_req_chan),
     .lrx_flush       (lrx_flush),

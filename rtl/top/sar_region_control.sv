@@ -69,17 +69,18 @@ module sar_region_control #(
   // copies of active at the port pins load active_next, so they change in the same cycle as active
   assign active_next = (state == ON);
 
-  // gate enable and reset release
+  // busy is a register beside active and changes in the same cycle as it, so that a status read never shows
+  // both or neither while active changes
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       gate_enable <= 1'b1;
       active <= 1'b0;
+      busy <= 1'b0;
     end else begin
       gate_enable <= forced_open || (state != OFF);
       active <= active_next;
+      busy <= (state == OPENING) || (state == OFF && target) || (state == CLOSING && !(count == LAST && drained));
     end
   end
-
-  assign busy = (state == OPENING) || (state == CLOSING);
 
 endmodule
