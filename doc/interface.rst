@@ -330,8 +330,9 @@ Framer bus, egress
 
 A chunk is four beats on four consecutive line cycles with ``ltx_valid`` on all four, ``ltx_first`` on beat 0,
 and ``ltx_chan`` and ``ltx_ais`` constant over the chunk. AIS data is all ones. Chunks leave in playout order with
-any gap between them. The framer accepts every beat, because the bus has no back-pressure. A line reset ends
-``ltx_valid`` at once, even in the middle of a chunk. The 128 data bits of ``frx`` beat b leave unchanged as
+any gap between them. The framer accepts every beat, because the bus has no back-pressure. A reset ends
+``ltx_valid`` within the bound of Resets at the pins, even in the middle of a chunk, and no beat of a chunk that
+was already played follows it. The 128 data bits of ``frx`` beat b leave unchanged as
 ``ltx`` beat b.
 
 Fabric link
@@ -418,8 +419,11 @@ Credits and link state
      - only with all 32 entries free and after Q = 32 quiet cycles: high no earlier than cycle R0 + 33 for a
        reset released in cycle R0 (first cycle out of reset), m + 35 for the last beat on the ``frx`` pins in
        cycle m (beats while it is low count too), and k + 35 for a restart on ``ftx_up`` low in cycle k. Entries
-       freed and credits sent also restart the count. The rise never waits for ``ftx_up``. Each rise stands for
-       32 credits
+       freed and credits sent also restart the count, and no rise comes in a cycle in which the count restarts. A
+       fall of ``ftx_up`` in cycle k thus meets only a rise in cycle k + 1 or earlier, which the fall row then
+       ends. Two inputs are not seen before a rise: a beat on the ``frx`` pins in the cycle before it, which the
+       neighbour never sends while ``frx_up`` is low, and a fall of ``ftx_up`` in cycle R0, after which the rise
+       comes in cycle R0 + 33. The rise never waits for ``ftx_up``. Each rise stands for 32 credits
    * - neighbour
      - the far transmitter sends nothing while our ``frx_up`` is low, sets its count to 0 when it falls and to 32
        on a rise seen while its own receiver is up. The far receiver restarts when our ``frx_up`` falls. The link
@@ -671,18 +675,21 @@ Resets at the pins
      - Outputs while held
      - After release
    * - ``core_rst_n``
-     - every partition output low (``frx_up``, ``ftx_valid``, ``wr_valid``, ``rd_valid``, ``csr_ready``, ``lrx_req``,
-       ``ltx_valid``), AXI responses SLVERR
+     - every partition control output low (``frx_up``, ``frx_credit``, ``ftx_valid``, ``wr_valid``, ``rd_valid``,
+       ``csr_ready``), and ``lrx_req`` and ``ltx_valid`` low and ``lrx_flush`` high within 12 line cycles of the
+       reset on the pins. AXI responses SLVERR
      - no port provisioned, counter unaligned, AXI held for 16 cycles then served. Line sides flush their framers
    * - ``cfg_rst_n``
      - AXI ready and valid outputs low
      - transactions accepted in the first cycle after the synchronized reset ends
    * - ``line_rst_n<p>``
-     - ``lrx_req`` and ``ltx_valid`` of port p low, ``lrx_flush`` high. Fabric pins unchanged
+     - ``lrx_req`` and ``ltx_valid`` of port p low and ``lrx_flush`` high within 6 line cycles of the reset on the
+       pins. Fabric pins unchanged
      - ``lrx_flush`` stays high until the handshake, requests after it. Beats on ``lrx`` before the handshake
        are ignored
    * - port reset (removal, or provisioning before release)
-     - port p's fabric, ``wr``, ``rd`` and ``csr`` outputs low, ``fab_rx<p>_up`` low
+     - port p's fabric, ``wr``, ``rd`` and ``csr`` control outputs low, ``fab_rx<p>_up`` low. Its ``lrx_req`` and
+       ``ltx_valid`` low and ``lrx_flush`` high within 12 line cycles of the reset
      - accepts configuration in the first cycle, ``frx_up`` rises 33 cycles or more later, framer flush as above
 
 Provisioning and removal

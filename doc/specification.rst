@@ -118,9 +118,10 @@ Connection table and lookahead
 
 The connection table has one entry per phase: active bit, channel and destination port. In slot t the ingress
 reads the entry of phase (t + LA) mod 128. If it is active, and fewer than B requests are outstanding, the
-ingress sends a request for that channel to the framer. The entry's channel and destination are kept in a tag
-queue with the launch slot t + LA, and the launch uses these kept values. If the bound is reached, the phase is
-skipped: no request is sent, the phase launches an idle cell in its slot, and SKIPPED counts it. The framer keeps
+ingress sends a request for that channel to the framer. The entry's active bit, channel and destination are kept
+in a decision table under the launch slot t + LA, and each issued request's launch slot and channel in a tag
+queue. The launch uses only these kept values, so a table write after the request decision changes nothing in
+that launch. If the bound is reached, the phase is skipped: no request is sent, the phase launches an idle cell in its slot, and SKIPPED counts it. The framer keeps
 each channel's backlog, so a skip defers data and loses none. A request is outstanding from its issue until its
 answer's last entry (beat 3, or the empty flag) has been read on the core side of the answer FIFO.
 
@@ -135,8 +136,11 @@ Outstanding bound B
 B is set by Little's law so that the line bus can be kept busy. The unloaded round trip, from the request
 register to the answer's last entry in the core read register, is the sum of the request crossing (2 Tc + 4 Tl),
 the framer's 8 cycles and the four beats (12 Tl) and the answer crossing (1 Tl + 4 Tc). That is 6 Tc + 17 Tl =
-26.10 ns. The bus moves one chunk per 4.886 ns, so 26.10 / 4.886 = 5.34 requests must be in flight, and
-**B = 6**. A larger B would lengthen the worst round trip by 4 Tl per request, and LA with it.
+26.10 ns. The request decision in phase 3 compares the answer rows visible in its own cycle, so an answer read in
+another phase waits up to 3 Tc for it, and the loop from an answer to the request that takes its place is at most
+9 Tc + 17 Tl = 28.76 ns. The bus moves one chunk per 4.886 ns, so 28.76 / 4.886 = 5.89 requests must be in
+flight, and **B = 6**. The margin is under one line cycle, so a framer that answers later than its contract
+lowers the port's throughput. A larger B would lengthen the worst round trip by 4 Tl per request, and LA with it.
 
 Lookahead LA
 ~~~~~~~~~~~~
@@ -191,6 +195,9 @@ start of phase 1 of slot t - 1.
    * - inactive when its request would have been issued
      - none
      -
+   * - no request decision, in slots s0 to s0 + LA after the first aligned slot s0
+     - none
+     -
    * - skipped (bound reached, or framer flush pending)
      - idle
      - SKIPPED, TX_IDLE
@@ -229,10 +236,14 @@ Ingress crossings
      - 130 (data, first, empty)
      - answers of requests from slots t - LA to t wait for launch, (LA + 1) x 4 = 56 entries, plus 4 for a late
        answer being discarded, 60
-   * - tag queue, core
+   * - decision table, core
      - 16
-     - launch slot, channel, destination, skip flag
-     - one per active phase in the lookahead, LA + 1 = 14
+     - active, channel, destination
+     - one row per launch slot in the lookahead, LA + 1 = 14, indexed by the launch slot modulo 16
+   * - tag queue, core
+     - 15
+     - launch slot, channel
+     - one per issued request in the lookahead, at most LA + 1 = 14
 
 The answer FIFO takes one entry per line cycle. A lone empty flag is an entry with empty set. A beat 0 that shares
 its cycle with an empty flag is one entry with both first and empty set. The FIFO depths are powers of two
@@ -600,7 +611,8 @@ Port p has three asynchronous FIFOs (request, answer and egress). Their line sid
 synchronized ``line_rst_n`` or the port's core reset, synchronized into line_clk, is low. Their core sides are in
 reset while the port's core reset or the line reset, synchronized into core_clk, is low. A reset of either domain
 thus clears both sides of all three FIFOs, and with the 16-cycle minimum each side enters reset before the other
-leaves it. The two sides leave reset at different times. The line side keeps a ready level low until its framer
+leaves it. Each side stops at once, but the pointers and counts that cross return to 0 only once the other side
+is known to be in reset, so that neither side reads a cleared pointer as new entries. The two sides leave reset at different times. The line side keeps a ready level low until its framer
 flush ends. The core side issues no request until it has seen that level, through a synchronizer, low and then
 high after its own reset, because right after a core reset alone the synchronized level may still show the old
 high value. Chunks played after the core side of the egress FIFO leaves reset are pushed and reach the framer,
