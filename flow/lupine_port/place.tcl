@@ -8,8 +8,10 @@ set_global_routing_layer_adjustment M2-M6 0.25
 global_placement -incremental -timing_driven -routability_driven -density 0.65 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
-# a buffer at each port that switches, beside its pin
+# a buffer at each port that switches, beside its pin. The scan_en port keeps its buffer as its only load: with
+# the port net left free, setup repair hung a dozen enable pins on the port itself, and they missed hold in shift
 buffer_ports
+set_dont_touch [get_nets scan_en]
 repair_design
 repair_timing -setup
 detailed_placement
