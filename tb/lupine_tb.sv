@@ -1678,6 +1678,19 @@ module lupine_tb;
     cycles(4 * 60);
     check_idle_credits(8'h07);
     check_drained(8'h07);
+
+    // an idle port at 32 credits: a credit pulse in the first cycle with fab_tx4_up low is ignored
+    provision(8'h17);
+    configure_port(4);
+    cycles(200);
+    check_idle_credits(8'h10);
+    env.tx_up[4] = 0;
+    env.extra_credits[4] = 1;
+    cycles(40);
+    env.tx_up[4] = 1;
+    cycles(200);
+    register_read(port_address(4, PORT_CREDIT_OVERFLOW), value);
+    check_idle_credits(8'h10);
   endtask
 
   task automatic test_framer();
