@@ -7,10 +7,10 @@ set gate_cell ICGx8DC_ASAP7_75t_SL
 set insertion_target 510.0
 set macro_lead 15.0
 
-# The band's and the ungated registers sit this far after the partitions' at the slow corner: the trunk's long
-# wires, whose delay is the same at every corner, make the partitions relatively later at the fast one, where the
-# two then meet, and the fabric's inputs, which count from the top's registers, keep their hold.
-set register_lag 10.0
+# How far the band's and the ungated registers sit after the partitions' at the slow corner. The partitions' own
+# trees and the trunk put their registers at 536 ps with the root pad at its least, and the band spreads some 45
+# ps, so any lag puts the band's latest registers past the window's end of 560 ps (route-22: 569.6 ps at 10 ps).
+set register_lag 0.0
 # pads are SLVT like the tree, so that they follow it from corner to corner; delays at the slow corner, in ps
 set pad_long HB4xp67_ASAP7_75t_SL
 set pad_long_delay 52.0
