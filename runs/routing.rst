@@ -461,3 +461,69 @@ edge's other layers, and detailed routing with no DRC. Cells take 197,511 um2 (7
 SS the trunk reached the partitions' clock pins at 339.7 to 363.6 ps (spread 23.9 ps), the partitions' registers
 510.3 to 534.3 ps and the band's 520.2 to 546.2 ps. Sign-off's slack check alone (``--only slack,clocks``, its own
 output folder) passed 36 of 36.
+
+Partition route-6 and route-7, top route-21 to route-23: the launch, link and crossing mends
+--------------------------------------------------------------------------------------------
+
+The RTL of commit 673770b mends the launch (a decision table kept by launch slot), the IMP_COUNT restart, the
+request admission, the load-cycle credit, the ``frx_up`` rise, the crossing pointers in reset and PORT_STATUS busy.
+Both levels were built again from synthesis on a new machine. Synthesis gave 42,267 cells in the partition
+(41,727 before; the decision table and the pointer clears) and 33,361 at the top.
+
+route-6, the partition, took about 12 minutes at 8 threads: setup +12.1 ps (SS) and hold +10.7 ps (FF) by the
+flow, 1 track over the adjusted capacity, no DRC, 12,334 um2 of cells at 54%. Its whole run was stopped after
+sign-off's first checks had failed it:
+
+::
+
+    FAIL  electrical   12 of 13 items passed, 241 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_en
+    FAIL  slack        27 of 30 items passed, 250 s
+            fail hold/shift/SS: -0.006871 ns (at least 0), scan_en to u_csr.u_transmit_counters.g_kind[2].g_channel[2].u_count.q[12]$_SDFFE_PP0P_/SE; 12 of 71062 endpoints miss
+
+The port net drove 17 pins from the floorplan on, 12 of them scan enable pins of flops. ``buffer_ports`` leaves out
+inputs under case analysis, and the functional constraints hold ``scan_en`` at 0, so the port never got its buffer;
+on route-5's netlist the same net happened to drive buffers alone. A first fix, the port net made dont-touch after
+``buffer_ports`` (commit d29a594), changed nothing, since the net was already unbuffered before that step. route-7
+(commit a612ba6) places a BUFx4 beside the pin by hand and keeps it the port's only load: setup +24.7 ps (SS) and
+hold +10.3 ps (FF) by the flow, 1 track over the adjusted capacity, no DRC, 12,328 um2 at 54%. Sign-off's slack (30
+of 30), electrical (13 of 13) and clocks (13 of 13) checks, run alone in their own folder, passed.
+
+The top was routed three times, each in about 10 minutes at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Partition views
+     - Band lag
+     - Setup (SS)
+     - Hold (FF)
+     - Core clock sinks (SS)
+   * - route-21
+     - route-6
+     - 10 ps
+     - +0.1 ps
+     - +15.7 ps
+     - 490.8 to 549.2 ps
+   * - route-22
+     - route-7
+     - 10 ps
+     - +9.8 ps
+     - +16.4 ps
+     - 521.4 to 569.6 ps
+   * - route-23
+     - route-7
+     - 0 ps
+     - +10.8 ps
+     - +16.3 ps
+     - 517.8 to 552.9 ps
+
+route-21 was superseded with its partition. On route-7's views the partitions' registers sat at 536.2 ps on average
+at SS, with the top's root pad already at its least, so the trunk (343 to 354 ps at the partitions' pins) and the
+partitions' own trees leave no room to move them earlier. The band's pads put its registers 10 ps after that mean,
+and with a band spread of 44 ps its latest registers reached 569.6 ps, past the window's end. With the lag at 0
+(commit 6f513bb) the band sits at 517.8 to 545.6 ps and the ungated registers at 518.2 to 552.9 ps; at FF the band
+is 15.4 ps ahead of the partitions' mean, and the flow's hold repair kept +16.3 ps. Global route ended with 4,331
+tracks over the adjusted capacity on 4,069 gcell edges, all with free tracks on the edge's other layers, and
+detailed routing with no DRC; cells take 202,828 um2 (71%).

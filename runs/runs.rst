@@ -479,3 +479,58 @@ figures use propagated clocks and extracted parasitics.
      - 0 (sign-off deck, 560 windows)
      - 77,184 cells, 71.0%, die 278,140 um2
      - signoff
+   * - route-6
+     - lupine_port
+     - routed, RTL mends; sign-off fails the unbuffered scan_en port (electrical) and shift hold on its enable pins
+     - 673770b
+     - +12.1 (flow)
+     - 0
+     - +10.7 (flow, FF); -6.9 in shift at SS (sign-off)
+     - 1 track over the adjusted capacity
+     - 0 (router)
+     - 12,334 um2 of cells, 54%, 42,267 cells synthesized
+     - routing
+   * - route-7
+     - lupine_port
+     - routed, scan_en buffered at its pin; sign-off's slack, electrical and clocks pass
+     - a612ba6
+     - +24.7 (flow)
+     - 0
+     - +10.3 (flow, FF)
+     - 1 track over the adjusted capacity
+     - 0 (router)
+     - 12,328 um2 of cells, 54%
+     - routing
+   * - route-21
+     - lupine_sar
+     - routed on route-6's views, superseded with them
+     - 673770b
+     - +0.1 (flow)
+     - 0
+     - +15.7 (flow, FF)
+     - not recorded
+     - 0 (router)
+     - 71%, 33,361 cells synthesized
+     - routing
+   * - route-22
+     - lupine_sar
+     - routed on route-7's views; the band's latest registers at 569.6 ps, past the 560 ps window
+     - a612ba6
+     - +9.8 (flow)
+     - 0
+     - +16.4 (flow, FF)
+     - 4,511 tracks over the adjusted capacity on 4,218 gcell edges
+     - 0 (router)
+     - 202,813 um2 of cells, 71%
+     - routing
+   * - route-23
+     - lupine_sar
+     - routed on route-7's views with the band level with the partitions: core clock sinks 517.8 to 552.9 ps
+     - 6f513bb
+     - +10.8 (flow)
+     - 0
+     - +16.3 (flow, FF)
+     - 4,331 tracks over the adjusted capacity on 4,069 gcell edges
+     - 0 (router)
+     - 202,828 um2 of cells, 71%
+     - routing
