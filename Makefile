@@ -41,7 +41,10 @@ signoff: signoff-port signoff-sar measure-final
 signoff-port: route-port
 	$(SIGNOFF) run signoff/lupine_port.toml
 
+# the top's layout takes one repair round on sign-off's own parasitics of it before its whole run
 signoff-sar: signoff-port route-sar
+	$(SIGNOFF) run signoff/lupine_sar.toml --only slack --out $(BUILD)/signoff/lupine_sar
+	$(MAKE) SAR_ECO=1 route-sar
 	$(SIGNOFF) run signoff/lupine_sar.toml
 
 .PHONY: measure-final
