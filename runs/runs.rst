@@ -534,3 +534,14 @@ figures use propagated clocks and extracted parasitics.
      - 0 (router)
      - 202,828 um2 of cells, 71%
      - routing
+   * - signoff-8
+     - lupine_port
+     - whole sign-off run on route-7, both modes, every corner: SIGNOFF PASS
+     - a612ba6
+     - +27.2 (sign-off)
+     - 0
+     - +8.5 (sign-off, FF)
+     - 1 track over the adjusted capacity (global route)
+     - 0 (sign-off deck, 51 windows)
+     - 12,252 um2 of cells, 54.2%, die 23,403 um2
+     - signoff

@@ -1,18 +1,18 @@
 name,figure,value
-lupine_port,bench_port_gbps,104.788
-lupine_port,cell_area_um2,12081.3
-lupine_port,core_area_um2,22045
-lupine_port,die_area_um2,22693.5
+lupine_port,bench_port_gbps,104.811
+lupine_port,cell_area_um2,12252
+lupine_port,core_area_um2,22744.8
+lupine_port,die_area_um2,23402.6
 lupine_port,excepted_endpoints,620
 lupine_port,exceptions,11
-lupine_port,hold_slack_ns,0.009862
+lupine_port,hold_slack_ns,0.008452
 lupine_port,max_delays_ns,12.1103
 lupine_port,period_ns,0.8889
-lupine_port,power_mw,13.2831
-lupine_port,setup_slack_ns,0.016125
-lupine_port,synth_cells,41727
-lupine_port,timed_endpoints,117627
-lupine_port,wire_length_um,399316
+lupine_port,power_mw,13.4451
+lupine_port,setup_slack_ns,0.027181
+lupine_port,synth_cells,42267
+lupine_port,timed_endpoints,118914
+lupine_port,wire_length_um,405066
 lupine_sar,bench_port_gbps,104.788
 lupine_sar,cell_area_um2,11220.6
 lupine_sar,core_area_um2,278144

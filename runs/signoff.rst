@@ -737,3 +737,48 @@ Layout route-20 on the partition's route-5 (commit 4d96358), ``signoff run signo
 
 levels is the only open item: it reads the partition's report of signoff-7, which failed on the stale pending rows
 for power and ir. Every other check of the top passed.
+
+Partition, signoff-8
+--------------------
+
+Layout route-7 (commit a612ba6: the RTL mends of commit 673770b and ``scan_en`` buffered at its pin),
+``signoff run signoff/lupine_port.toml --record -j 9``; 1 h 32 min, with the top's layouts route-22 and route-23, a
+repair round of the top, two slack runs of the top, the project's measurements and the landing check beside it.
+Excerpt of the command's output:
+
+::
+
+    PASS  lock, placement, size, structure, design, equiv, lvs, parasitics, electrical, corners, slack (30 of 30)
+    PASS  grid, crossings, bench (17 of 17), rtl, drc, routing, exceptions, constrained, clocks, sdc (22 of 22)
+            note: the deck ran on 51 of the die's 255 windows; --seed draws others
+    PASS  coverage     3 of 3 items passed, 1541 s
+    PASS  mutants      2 of 2 items passed, 1815 s
+    PASS  gatesim      24 of 24 items passed, 4668 s
+    PASS  power        5 of 5 items passed, 5402 s
+    PASS  ir           2 of 2 items passed, 5524 s
+    SIGNOFF PASS lupine_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table:: Figures of signoff-8
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, worst of modes and corners
+     - +27.2 ps (functional, SS: an egress FIFO row into ``ltx_data[2]``)
+   * - hold slack, worst
+     - +8.5 ps (FF, shift: ``scan_en`` into a transmit counter's enable); +10.3 ps in the functional mode
+   * - power (workload, typical corner)
+     - 13.45 mW
+   * - static IR drop
+     - VDD 0.207% (1.45 mV), VSS 0.236% (1.65 mV), limit 0.5%
+   * - coverage
+     - 99.8% of lines, 99.4% of branches (99.6% and 99.1% by the top's bench alone)
+   * - mutants
+     - 96.7%, 95.0% of control mutants (93.3% and 95.0% by the top's bench alone)
+   * - clock slew, latency and skew
+     - 30.0 ps; 290.8 ps (line clock); 84.2 ps
+   * - cells
+     - 42,267 synthesized, 55,367 placed; 12,252 um2 of cells, 54.2% of a die of 164.16 x 142.56 um
+
+The partition is signed off on route-7. The extra bench's six runs (stale, table_write, imp_count, reset_quiet,
+link_restart, credit_load) count in coverage and mutants and passed with no mutant on.
