@@ -782,3 +782,59 @@ Excerpt of the command's output:
 
 The partition is signed off on route-7. The extra bench's six runs (stale, table_write, imp_count, reset_quiet,
 link_restart, credit_load) count in coverage and mutants and passed with no mutant on.
+
+Project's measurements, measure-8
+---------------------------------
+
+``make -k measure control-outputs MEASURE_STAGE=final MEASURE_THREADS=2`` and ``make clock-report-port
+MEASURE_STAGE=final``, scripts and flow of commit 6f513bb, on the partition's route-7 and the top's route-23 after
+its sign-off repair round, beside signoff-8 and signoff-top-5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Verdict
+     - Figures
+   * - scan shift, partition and top
+     - pass
+     - 8 chains each
+   * - clock report, top, SS
+     - pass
+     - core_clk 513.3 to 552.7 ps over 128,182 sinks, skew 39.4 ps, 22.2 ps in each partition; trunk 338.3 to
+       354.1 ps (15.8 ps); cfg_clk +13.1 ps from core_clk's mean of 531.6 ps; line clocks 286.3 to 303.7 ps
+   * - clock report, top, FF
+     - pass
+     - cfg_clk -23.2 ps from core_clk's mean of 354.4 ps; trunk 230.1 to 242.9 ps (12.9 ps); skew 44.6 ps
+   * - clock report, partition alone, SS
+     - pass
+     - core_clk 181.1 to 203.3 ps from its pin (share 210 ps), skew 22.2 ps; line_clk 283.7 to 300.9 ps, skew 17.2 ps
+   * - flat timing, functional, SS
+     - pass
+     - setup +2.1 ps (``scan_lockup_7_0`` into partition 0's answer buffer scan input), hold +33.4 ps
+   * - flat timing, functional, FF
+     - pass
+     - setup +172.7 ps, hold +11.1 ps
+   * - flat timing, shift mode, SS and FF
+     - pass
+     - setup +3,438.7 ps; hold +33.4 ps (SS) and +1.8 ps (FF)
+   * - measures, partition
+     - pass
+     - utilization 54.2%, SLVT 3.5% of 55,367 cells, static drop VDD 0.241%, VSS 0.252% (limit 0.5%)
+   * - measures, top
+     - pass
+     - channels 10.37 um at most, SLVT 10.9% of 72,930 cells, static drop VDD 1.541%, VSS 1.844% (limit 2.0%)
+   * - four-state run of the top
+     - pass
+     - no control output unknown after reset, with no port provisioned and with all provisioned
+   * - fault targets
+     - pass
+     - each bad input failed for its own cause: a chain with a broken link, 8 registers with no clock edge,
+       105,112 drivers without parasitics, a feed point on no strap
+
+Every target passes. The chain inputs that measure-7 missed by up to 84.6 ps pass the core period on route-23,
+the worst of them by 2.1 ps; the paths were not compared with route-20's, so what moved them is not known, and
+the margin is thin. The top's measures feed
+VSS at 630 points of the bump list in the top's sign-off configuration, which was generated for the 397.44 um die
+of route-20; on route-23's 406.08 um die the generator gives 18 more VSS points, so the figure is slightly
+pessimistic.
