@@ -527,3 +527,20 @@ and with a band spread of 44 ps its latest registers reached 569.6 ps, past the 
 is 15.4 ps ahead of the partitions' mean, and the flow's hold repair kept +16.3 ps. Global route ended with 4,331
 tracks over the adjusted capacity on 4,069 gcell edges, all with free tracks on the edge's other layers, and
 detailed routing with no DRC; cells take 202,828 um2 (71%).
+
+Sign-off's slack check on route-23 (``--only slack,electrical,clocks``, its own folder) failed one item:
+
+::
+
+    FAIL  slack        35 of 36 items passed, 413 s
+            fail setup/func/SS: -0.00578 ns (at least 0), scan_in[2] to u_registers.overflow_count[148]$_SDFF_PP0_/SI; 1 of 35780 endpoints miss
+
+The path runs from the west edge through the port buffer, three slew buffers and a hold buffer to the first register
+of scan chain 2 in the ungated region 3, against the scan ports' functional budget of 445 ps. The flow's own
+extraction gave it 10.8 ps of slack; sign-off's parasitics gave -5.3 ps in the flow's timer too, so the difference is
+the extraction. The flow's sign-off repair stage (``make SAR_ECO=1 route-sar``, commit 4e78c68, which ``make
+signoff`` now runs) read sign-off's parasitics of route-23, repaired setup with 5 ps of margin and hold with 10, and
+routed the 388 nets it touched again with no DRC. On that layout sign-off's slack (36 of 36), electrical (13 of 13)
+and clocks checks passed, and the flow's own report gives setup +6.4 ps (SS) and hold +16.3 ps (FF). The die is
+699.84 x 406.08 um (1.72:1), 8.64 um taller than route-20's, since the partition's outline grew to 164.16 x 142.56
+um with its cells.
