@@ -838,3 +838,25 @@ the margin is thin. The top's measures feed
 VSS at 630 points of the bump list in the top's sign-off configuration, which was generated for the 397.44 um die
 of route-20; on route-23's 406.08 um die the generator gives 18 more VSS points, so the figure is slightly
 pessimistic.
+
+Top, signoff-top-5 (stopped)
+----------------------------
+
+Layout route-23 with its sign-off repair round (commit 4e78c68), ``signoff run signoff/lupine_sar.toml --record -j
+12``. It was stopped after 1 h 11 min, when drc had failed on the GDS itself:
+
+::
+
+    PASS  lock, size, structure, placement, design, crossings, bench (25 of 25), equiv, grid, macros, coverage, rtl
+    PASS  parasitics, electrical, slack (36 of 36), corners, gatesim (24 of 24), power (12 of 12), exceptions
+    PASS  clocks (13 of 13), constrained (19 of 19), sdc (30 of 30), levels, goals
+    FAIL  drc          1 of 47 items passed, 3317 s
+            fail gds/wires: 1973371 wires, vias or pins of the database are missing from the GDS: on M1 at 344.979 149.229 um, ...
+            fail gds/cells: 373432 cells differ between the GDS and the database: ...
+
+The repair round had been run in a copy of the build folder one level deeper, and its layout copied back. The GDS
+merge's technology file names the LEFs by paths relative to the DEF's folder, so in the copy they pointed nowhere,
+and the merge streamed the top without its cells' and vias' layouts, with only warnings. The technology file and
+the GDS were made again in ``build/`` (the merge's log has no warning beyond the register file macro, which has no
+layout), and the whole run was started again as signoff-top-6. levels passed here for the first time since
+signoff-top-2, on the partition's signoff-8.

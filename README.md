@@ -16,108 +16,105 @@ The specification, the interface, the design review and the integration notes ar
 Figures that rest on the register file macro's typical-only timing model (every top-level timing figure) are
 estimates. Every figure names its run (see `runs/runs.rst`, `runs/routing.rst` and `runs/signoff.rst`) and the
 commit it came from. Slack is at the slow corner (SS) in the functional mode unless stated, with 5% OCV. The
-latest full build is at commit 4d96358: the partition's layout route-5 with its whole run signoff-7, the top's
-layout route-20 with its whole run signoff-top-4, and the project's own measurements (`make measure`) measure-7 on both.
+latest full build is at commit 4e78c68: the partition's layout route-7 with its whole run signoff-8, the top's
+layout route-23 with its sign-off repair round and its whole run signoff-top-6, and the project's own
+measurements (`make measure`) measure-8 on both.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | not signed off: every check passed its own items, and power and ir failed only on their rows in `signoff/pending`, left over from signoff-5 and removed after the run; 24 other checks pass; last SIGNOFF PASS signoff-4 (route-2, 8cae379) | signoff-7, 4d96358 |
-| sign-off, top | SIGNOFF PASS | 28 of 29 checks pass (SIGNOFF OPEN); levels stays open, since the partition's run signoff-7 is no SIGNOFF PASS; last SIGNOFF PASS signoff-top-2 (route-11, 2f83db8) | signoff-top-4, 4d96358 |
-| core clock, partition | 888.9 ps | setup +16.1 ps | signoff-7, 4d96358 |
-| hold, partition | 0 ps | +9.9 ps (FF), both modes | signoff-7, 4d96358 |
-| core clock, top | 888.9 ps | setup +4.6 ps (estimate) | signoff-top-4, 4d96358 |
-| hold, top | 0 ps | +15.6 ps (FF), both modes (estimate) | signoff-top-4, 4d96358 |
-| port throughput (lowest port, either direction) | >= 104.7 Gb/s | 104.79 Gb/s, no chunk lost, no AIS | signoff-top-4, 4d96358 |
-| testbench runs | 12 of 12 | every run passes in RTL and on both netlists of each level (bench items 17 of 17 and 25 of 25, gate-level 24 of 24 and 24 of 24) | signoff-7, signoff-top-4, 4d96358 |
-| mutants | 26 of 30, 14 of 20 control | partition 100%, 96.7% by its own bench alone, 90.0% of control; top 90.0% (27 of 30), 90.0% of control | signoff-7, signoff-top-4, 4d96358 |
-| coverage | 90% lines and branches | partition 99.8% lines, 99.4% branches; top 99.4% lines, 98.6% branches | signoff-7, signoff-top-4, 4d96358 |
-| partition cells | about 22,000 | 41,727 synthesized at CHANNELS = 16, 53,978 placed and routed | signoff-7, 4d96358 |
-| top's own cells | about 20,000 | 33,316 synthesized, 77,184 placed | route-20, measure-7, 4d96358 |
-| partition utilization | 58% routed | 55.1% (die 164.16 x 138.24 um) | signoff-7, measure-7, 4d96358 |
-| channels between partitions | 12 um or less | 10.37 um at most | measure-7, 4d96358 |
-| die outline | about 1.6:1 | 699.84 x 397.44 um, 1.76:1 | route-20, 4d96358 |
-| core_clk insertion to every flop and macro | 460 to 560 ps | 497.6 to 546.1 ps (SS) over 126,214 sinks | measure-7, 4d96358 |
-| trunk arrival at the eight partition clock pins | 25 ps | 342.6 to 366.5 ps, 23.9 ps (SS); 20.4 ps (FF) | measure-7, 4d96358 |
-| core_clk skew | 100 ps block, 80 ps partition | 48.5 ps block, 21.1 ps within each partition (SS) | measure-7, 4d96358 |
-| cfg_clk against core_clk's mean insertion | 30 ps | +25.1 ps (SS), -14.2 ps (FF) | measure-7, 4d96358 |
-| partition tree | 210 ps, skew 60 ps | 175.4 to 196.5 ps, skew 21.1 ps (SS), by the measure on the routed partition | measure-7, 4d96358 |
-| flat timing across the hierarchy, both modes | no miss | **miss**: setup -84.6 ps (SS, functional) on 3 scan paths from a top lockup latch into a partition's line clock chain, against the one core period that bounds chain inputs; otherwise setup +4.9 ps (SS); hold +10.6 ps (FF, functional), +6.3 ps (FF, shift, across a partition boundary) | measure-7, 4d96358 |
-| line_clk insertion and skew | < 590 ps, 80 ps | 287.9 to 300.5 ps, skew 12.2 ps (SS) | measure-7, 4d96358 |
-| static IR drop | 0.5% partition, 2.0% top | partition VDD 0.227%, VSS 0.230% at sign-off (0.280% and 0.262% by the measure); top 1.67% (11.7 mV, VSS) and 1.57% (VDD) at sign-off, VDD 1.545%, VSS 1.913% by the measure | signoff-7, measure-7, signoff-top-4, 4d96358 |
-| SLVT share | 35% of cells or less | partition 3.1% (1,654 of 53,978), top 14.0% (10,823 of 77,184) | measure-7, 4d96358 |
-| layers | M1-M6 partition, M1-M7 top, power M8-M9 | partition routed on M2-M6, top signals on M2-M7, straps on M8-M9 | signoff-7, signoff-top-4, 4d96358 |
-| DRC | 0 | partition 0 (48 windows of the deck); top 0 (560 of 2800 windows of the deck) | signoff-7, signoff-top-4, 4d96358 |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff-8, a612ba6 |
+| sign-off, top | SIGNOFF PASS | whole run signoff-top-6 not finished at this commit; the stopped signoff-top-5 passed every check but drc, which failed on a GDS streamed without its LEFs | signoff-top-6, 4e78c68 |
+| core clock, partition | 888.9 ps | setup +27.2 ps | signoff-8, a612ba6 |
+| hold, partition | 0 ps | +8.5 ps (FF, shift), +10.3 ps (FF, functional) | signoff-8, a612ba6 |
+| core clock, top | 888.9 ps | setup passes (slack check 36 of 36 in signoff-top-5; figure from signoff-top-6) (estimate) | signoff-top-6, 4e78c68 |
+| hold, top | 0 ps | passes (signoff-top-5) (estimate) | signoff-top-6, 4e78c68 |
+| port throughput (lowest port, either direction) | >= 104.7 Gb/s | 104.81 Gb/s with every framer answering at the latest cycle its contract allows, no chunk lost, no AIS | signoff-top-6, 4e78c68 |
+| testbench runs | 12 of 12 | every run passes in RTL and on both netlists of each level (bench items 17 of 17 and 25 of 25, gate-level 24 of 24 and 24 of 24 (signoff-top-5)); the partition's own bench adds six runs, which pass | signoff-8, signoff-top-6 |
+| mutants | 26 of 30, 14 of 20 control | partition 96.7% (93.3% by the top's bench alone), 95.0% of control; top 26 of 30 (mutants run alone) | signoff-8, signoff-top-6 |
+| coverage | 90% lines and branches | partition 99.8% lines, 99.4% branches; top passes (signoff-top-5) | signoff-8, signoff-top-6 |
+| partition cells | about 22,000 | 42,267 synthesized at CHANNELS = 16, 55,367 placed and routed | signoff-8, a612ba6 |
+| top's own cells | about 20,000 | 33,361 synthesized, 72,930 placed | route-23, measure-8, 4e78c68 |
+| partition utilization | 58% routed | 54.2% (die 164.16 x 142.56 um) | signoff-8, measure-8, a612ba6 |
+| channels between partitions | 12 um or less | 10.37 um at most | measure-8, 4e78c68 |
+| die outline | about 1.6:1 | 699.84 x 406.08 um, 1.72:1 | route-23, 6f513bb |
+| core_clk insertion to every flop and macro | 460 to 560 ps | 513.3 to 552.7 ps (SS) over 128,182 sinks | measure-8, 4e78c68 |
+| trunk arrival at the eight partition clock pins | 25 ps | 338.3 to 354.1 ps, 15.8 ps (SS); 12.9 ps (FF) | measure-8, 4e78c68 |
+| core_clk skew | 100 ps block, 80 ps partition | 39.4 ps block, 22.2 ps within each partition (SS) | measure-8, 4e78c68 |
+| cfg_clk against core_clk's mean insertion | 30 ps | +13.1 ps (SS), -23.2 ps (FF) | measure-8, 4e78c68 |
+| partition tree | 210 ps, skew 60 ps | 181.1 to 203.3 ps, skew 22.2 ps (SS), by the measure on the routed partition | measure-8, a612ba6 |
+| flat timing across the hierarchy, both modes | no miss | setup +2.1 ps (SS, functional, a chain input of partition 0), hold +11.1 ps (FF, functional), +1.8 ps (FF, shift) | measure-8, 4e78c68 |
+| line_clk insertion and skew | < 590 ps, 80 ps | 286.3 to 303.7 ps, skew 17.2 ps (SS) | measure-8, 4e78c68 |
+| static IR drop | 0.5% partition, 2.0% top | partition VDD 0.207%, VSS 0.236% at sign-off (0.241% and 0.252% by the measure); top not yet judged at sign-off, VDD 1.541%, VSS 1.844% by the measure | signoff-8, signoff-top-6, measure-8 |
+| SLVT share | 35% of cells or less | partition 3.5% (1,959 of 55,367), top 10.9% (7,952 of 72,930) | measure-8, 4e78c68 |
+| layers | M1-M6 partition, M1-M7 top, power M8-M9 | partition routed on M2-M6, top signals on M2-M7, straps on M8-M9 | signoff-8, signoff-top-6 |
+| DRC | 0 | partition 0 (51 windows of the deck); top not yet judged | signoff-8, signoff-top-6 |
 
 ## State
 
-The RTL is frozen at commit ac827ff (`runs/freeze.rst`): from there on, a change to the RTL needs a reason from a
-sign-off report, the design review or a failing test, and the landing check runs the coverage of both levels. One
-change has been made since, with its reason in `runs/freeze.rst`: each partition's `scan_clk` pin is fed from its
-regional gate (commit 7f5d282, design review L-1).
+The RTL was frozen at commit ac827ff (`runs/freeze.rst`): from there on, a change to the RTL needs a reason from a
+sign-off report, the design review or a failing test, and the landing check runs the coverage of both levels. Two
+changes have been made since, each with its reason in `runs/freeze.rst`: each partition's `scan_clk` pin is fed
+from its regional gate (commit 7f5d282, design review L-1), and the launch, link state, crossing and status mends
+of commit 673770b, each with a bench run that failed on the RTL before it.
 
-Both levels are synthesized, placed, clock-tree built, routed and streamed to GDS, and were built again from the
-committed files on a new machine at commit 4d96358: the partition as route-5 and the top on it as route-20.
-Neither level is signed off at this commit:
+Both levels were built again from synthesis on a new machine after those mends: the partition as route-7, the top
+on it as route-23 with one repair round on sign-off's own parasitics (`make SAR_ECO=1 route-sar`, which `make
+signoff` runs). The partition is signed off (signoff-8, SIGNOFF PASS). The top's whole run signoff-top-6 was not finished at this commit.
 
-- The partition's whole run signoff-7 on route-5 passed every check on its own items. power (13.28 mW) and ir
-  (0.230% at worst) failed only because their rows from signoff-5 were still listed in `signoff/pending`, and
-  sign-off fails a pending row under which nothing fails. The rows are removed; the partition needs a whole run
-  again. Its last SIGNOFF PASS is signoff-4 (route-2, commit 8cae379).
-- The top's whole run signoff-top-4 on route-20 passed 28 of 29 checks (setup +4.6 ps, hold +15.6 ps at FF, power
-  237.1 mW, static drop 1.67%, DRC 0) and left levels open under its pending row, since the partition's run is no
-  SIGNOFF PASS. The last top run that passed whole is signoff-top-2 (route-11, commit 2f83db8).
-
-Timing figures at the top are estimates, since the register file macro has a typical view only. The open sign-off
-item is in `signoff/pending` with its figures. The project's own measurements (measure-7) miss one target: flat
-timing in functional mode misses the one core period set on the partitions' chain inputs (see the known weaknesses).
+Timing figures at the top are estimates, since the register file macro has a typical view only. `signoff/pending`
+holds no row. The project's own measurements (measure-8) pass every target.
 
 Decided in these runs: the partitions' `scan_clk` pins hang on their regional gates, with their `core_clk` pins.
 Fed from the `scan_clk` port over a trunk of their own, the partitions' core to line paths and their line to core
 synchronizer paths could not both keep hold at the fast corner, since 5% OCV on the two unshared trunks took about
-25 ps from each side (route-14 to route-16). Flat timing of route-17 and route-18 passes both modes at both
-corners. The partition's M5 straps stand 2.7 um apart (route-p1, route-3), for its static drop. The partition's
-functional constraints name the core clock on its `scan_clk` port too (signoff-5's power check read the shift
-period there), but synthesis takes it on `core_clk` alone: route-4 and route-19 showed that synthesis does not stop
-a clock at the line clock mux that `scan_mode` holds, so the line registers lost their clock gates (54,232 cells
-against 41,727), the partition and die grew, and the top missed setup by 47.9 ps.
+25 ps from each side (route-14 to route-16). The partition's M5 straps stand 2.7 um apart (route-p1, route-3), for
+its static drop. The partition's functional constraints name the core clock on its `scan_clk` port too, but
+synthesis takes it on `core_clk` alone, since synthesis does not stop a clock at the line clock mux that
+`scan_mode` holds (route-4 and route-19). The band's and the ungated registers of the top sit level with the
+partitions' mean insertion, since the partitions' trees and the trunk leave them no room below the window's end
+(route-22 and route-23).
 
 Known weaknesses, found in these runs and not yet mended:
 
+- B = 6 covers the loop from an answer to the next request with under one line cycle to spare (the specification,
+  Outstanding bound B). A framer that answers later than its contract lowers the port below 104.7 Gb/s.
+- The partition's run reset_quiet passes on the RTL before the crossing mend as well: at the partition's pins the
+  reset reached the line side first at every offset tried. The fault shows in the top's resets run, which failed
+  before the mend. The pointer clears of the answer buffer and the framer error count (line to core) follow the same
+  rule as the request and egress FIFOs, but no run was seen to fail without them.
+- At a port's removal, the cycle in which PORT_STATUS would show busy and active together cannot be sampled over
+  AXI4-Lite, so the provision run checks that half of the rule only as far as reads reach.
+- The decision table clears a row at its launch, which no later read can observe, since the request decision writes
+  the row again before its next read; a mutant there survives in the top's draw.
+- Launch slots s0 to s0 + LA after the first alignment launch no cell, as the specification states, so the far end
+  finds those active phases empty.
+- The interface's bound of 20 cycles from an event to its count in a channel counter is not checked by the bench.
+- The top's sign-off configuration feeds the grid from a bump list generated for route-20's 397.44 um die. On
+  route-23's 406.08 um die the generator gives 18 more VSS points, so the top's static drop figures are slightly
+  pessimistic. A new list from `scripts/bumps.py` needs a new whole run of the top.
+- The flow's extraction of the top passed a scan input path that sign-off's extraction missed by 5.8 ps (route-23);
+  the repair round on sign-off's parasitics closes such a gap, and `make signoff` runs it.
 - The partition's flow extracts without via resistance, so its timing views are slightly optimistic against
   sign-off's extraction (the top's flow sets the platform's via resistances before it extracts).
 - The partitions' views are written in the functional mode and clock the line registers from the line clock pins,
   where scan_clk has no tree at this level. The top's shift-mode timing and repair therefore see those registers
-  some 300 ps ahead of their real path through the gate: the repair still puts some 20 delay cells before each
-  lockup behind a line clock chain (5 to 7), which flat timing shows are not needed, and the framer ports' shift
-  margins are judged by flat timing only.
-- The partition is 2.4 times the planned 22,000 cells even at the smallest channel count. Its storage (the
+  some 300 ps ahead of their real path through the gate, and the framer ports' shift margins are judged by flat
+  timing only.
+- The partition is 2.5 times the planned 22,000 cells even at the smallest channel count. Its storage (the
   ingress answer buffer of 16 chunks, the egress FIFO of 8 chunks and the tables) is sized in the specification
-  and was not cut, so the outline and die are larger than the plan's. The routed partition keeps its 54.8%
-  outline; 58% would narrow it to 155.52 um.
-- The band's registers behind the 629 synthesized clock gates leave routing with a tail that the tree builder's
-  estimate does not show; the ECO stage speeds the latest gates, and the window's end keeps 13.9 ps of margin
-  (546.1 ps at SS, route-20).
-- The configuration pad's rounds in the ECO stage read new pad cells without wires, so they converge loosely;
-  route-20 ended with cfg_clk 25.1 ps after core_clk's mean insertion at SS (limit 30 ps).
-- The partition's clock tree (175.4 to 196.5 ps, route-5) is judged against the plan's 210 ps share as an upper bound; a
-  shorter tree is taken up by the top's trunk and pads.
-- `make signoff` has not been run end to end in one command. On a new machine, its parts were run from the
-  committed files one by one at commit 4d96358: synthesis, both layouts, both whole runs and the project's
-  measurements. A whole run of both levels in series takes some four and a half hours.
+  and was not cut, so the outline and die are larger than the plan's.
+- The band's registers behind the synthesized clock gates leave routing with a tail that the tree builder's
+  estimate does not show; with the band level with the partitions, the window's end keeps 7.3 ps of margin (552.7
+  ps at SS, measure-8).
+- The flat chain inputs keep 2.1 ps against the one core period that the top's constraints set on them (measure-8),
+  where measure-7 missed it by 84.6 ps on route-20; what moved them was not analysed.
+- `make signoff` has not been run end to end in one command. Its parts were run from the committed files one by one
+  on a new machine: synthesis, both layouts, the repair round, both whole runs and the project's measurements.
 - The post-route trunk has no balancing step of its own: the ECO stage pads the top's regions to the partitions'
-  mean, but not the partitions' branches against each other. route-20's trunk spread is 23.9 ps at SS against the
-  25 ps target; on route-19's larger floorplan the routed west branches took 42 um more wire and the spread was
-  41.0 ps.
-- Synthesis reads the partition's functional constraints with the core clock on `core_clk` alone, where the layout
-  flow and sign-off have it on `scan_clk` too (`::synthesis`), since synthesis does not stop a clock at a mux held by
-  case analysis.
-- Flat timing in functional mode misses the one core period that the top's constraints set on every partition chain
-  input, by up to 84.6 ps on three chain inputs of the line clock chains (measure-7), while sign-off's slack check,
-  which reads the partition's timing views, passes them. The long top wires from the lockup latches to those pins
-  and the partition's shift-mode hold cells behind them add up past the bound; the paths carry data only in shift
-  mode, where they pass by 3.97 ns.
-- The partition's own sign-off run reads its workload from the top's bench, so any change to the top's RTL makes a
-  passed partition run stale for the top's levels check; each such change costs a whole run of both levels.
+  mean, but not the partitions' branches against each other (15.8 ps of spread at SS on route-23; 41.0 ps on
+  route-19's larger floorplan).
+- The partition's own sign-off run reads its workload from the top's bench, so any change to the top's RTL or bench
+  makes a passed partition run stale for the top's levels check; each such change costs a whole run of both levels.
 - The top's constraints source the sign-off command's own SDC helper (`/opt/signoff/sdc.tcl`), so the hand-off
   SDC needs that file beside it.
 
