@@ -132,12 +132,12 @@ names those four tools or carries their commands.
 | `bash .ci/run` | the landing check (the test command): bench with mutants and coverage of each level, the four-state control-output run and the bench in the four-state simulator, placement of the partition with its equivalence proof, placed-design check and scan shift, and the early sign-off run of both levels |
 | `make synth` | synthesis of both levels |
 | `make place-port`, `make place-sar` | floorplan, power grid, scan and placement of each level |
-| `make route-port`, `make route-sar` | clock trees, routing, repair and GDS of each level; the partition's views from its routed layout |
+| `make route-port`, `make route-sar` | clock trees, routing, repair and GDS of each level; the partition's views from its routed layout; `make SAR_ECO=1 route-sar` adds the top's repair round on the parasitics of a sign-off run in `build/signoff/lupine_sar` |
 | `make measure MEASURE_STAGE=final` | the project's own measurements: scan shift, clock report, flat timing, utilization, channels, SLVT share, IR drop |
 | `make control-outputs` | the four-state run of the top: no control output unknown after reset |
 | `make bench-sim` | the bench's twelve runs in the four-state simulator |
 | `make model` | the two protocol models (outside CI) |
-| `make signoff` | both levels to GDS, a whole sign-off run of each, and the measurements on the final layouts |
+| `make signoff` | both levels to GDS, the top's repair round on sign-off's own parasitics, a whole sign-off run of each, and the measurements on the final layouts |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, parasitics and constraints of each level in `build/handoff` |
 
 `build/` holds every result and may be a link to a folder elsewhere. Run records are in `runs/`.
