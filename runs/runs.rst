@@ -545,3 +545,25 @@ figures use propagated clocks and extracted parasitics.
      - 0 (sign-off deck, 51 windows)
      - 12,252 um2 of cells, 54.2%, die 23,403 um2
      - signoff
+   * - signoff-top-5
+     - lupine_sar
+     - whole sign-off run on route-23 after its repair round, stopped: drc failed on a GDS streamed without its LEFs
+     - 4e78c68
+     - passed (slack 36 of 36)
+     - 0
+     - passed
+     - not judged
+     - GDS incomplete
+     - 72,930 cells
+     - signoff
+   * - signoff-top-6
+     - lupine_sar
+     - whole sign-off run on route-23 after its repair round, both modes, every corner: SIGNOFF PASS
+     - 4e78c68
+     - +4.3 (sign-off, estimate)
+     - 0
+     - +16.0 (sign-off, FF, estimate)
+     - 4,331 tracks over the adjusted capacity on 4,069 gcell edges (global route)
+     - 0 (sign-off deck, 574 windows)
+     - 72,930 cells, 71.4%, die 284,191 um2
+     - signoff

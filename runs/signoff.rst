@@ -860,3 +860,45 @@ and the merge streamed the top without its cells' and vias' layouts, with only w
 the GDS were made again in ``build/`` (the merge's log has no warning beyond the register file macro, which has no
 layout), and the whole run was started again as signoff-top-6. levels passed here for the first time since
 signoff-top-2, on the partition's signoff-8.
+
+Top, signoff-top-6
+------------------
+
+Layout route-23 with its sign-off repair round and the GDS made again in ``build/`` (commit 4e78c68 for the layout;
+records of later commits), ``signoff run signoff/lupine_sar.toml --record -j 13``; 1 h 09 min, with the landing
+check beside it. Excerpt of the command's output:
+
+::
+
+    PASS  lock, size, structure, placement, bench (25 of 25), grid, crossings, design, equiv, macros, rtl, coverage
+    PASS  parasitics, electrical, corners, slack (36 of 36), gatesim (24 of 24), mutants, power, lvs, ir, routing
+    PASS  clocks, exceptions, constrained, sdc, drc, levels, goals
+            note: the deck ran on 574 of the die's 2870 windows; --seed draws others
+    SIGNOFF PASS lupine_sar: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Figures of signoff-top-6
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, worst of modes and corners
+     - +4.3 ps (functional, SS: ``scan_lockup_7_0`` into partition 0's chain input, the bound of one core period);
+       estimate
+   * - hold slack, worst
+     - +16.0 ps (FF); estimate
+   * - port throughput, lowest port
+     - 104.81 Gb/s, every framer answering at the latest cycle its contract allows
+   * - power (workload, typical corner)
+     - 236.7 mW
+   * - static IR drop
+     - VSS 1.777% (12.4 mV), VDD 1.608% (11.3 mV), both at bank 5's upper macro; limit 2%; fed at the 648 VDD and
+       630 VSS points of the configuration's bump list
+   * - coverage; mutants
+     - 99.4% of lines, 98.7% of branches; 86.7% killed (26 of 30), 90.0% of control mutants (18 of 20)
+   * - clock slew, latency and skew
+     - 29.5 ps; 543.4 ps; 97.6 ps
+   * - cells
+     - 33,337 synthesized by sign-off's count, 72,930 placed; 71.4% utilization; DRC 0
+
+Both levels are signed off: the partition by signoff-8 and the top by signoff-top-6, whose levels check read
+signoff-8's report.

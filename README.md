@@ -23,15 +23,15 @@ measurements (`make measure`) measure-8 on both.
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff-8, a612ba6 |
-| sign-off, top | SIGNOFF PASS | whole run signoff-top-6 not finished at this commit; the stopped signoff-top-5 passed every check but drc, which failed on a GDS streamed without its LEFs | signoff-top-6, 4e78c68 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, levels on signoff-8 | signoff-top-6, 4e78c68 |
 | core clock, partition | 888.9 ps | setup +27.2 ps | signoff-8, a612ba6 |
 | hold, partition | 0 ps | +8.5 ps (FF, shift), +10.3 ps (FF, functional) | signoff-8, a612ba6 |
-| core clock, top | 888.9 ps | setup passes (slack check 36 of 36 in signoff-top-5; figure from signoff-top-6) (estimate) | signoff-top-6, 4e78c68 |
-| hold, top | 0 ps | passes (signoff-top-5) (estimate) | signoff-top-6, 4e78c68 |
+| core clock, top | 888.9 ps | setup +4.3 ps (estimate) | signoff-top-6, 4e78c68 |
+| hold, top | 0 ps | +16.0 ps (FF), both modes (estimate) | signoff-top-6, 4e78c68 |
 | port throughput (lowest port, either direction) | >= 104.7 Gb/s | 104.81 Gb/s with every framer answering at the latest cycle its contract allows, no chunk lost, no AIS | signoff-top-6, 4e78c68 |
-| testbench runs | 12 of 12 | every run passes in RTL and on both netlists of each level (bench items 17 of 17 and 25 of 25, gate-level 24 of 24 and 24 of 24 (signoff-top-5)); the partition's own bench adds six runs, which pass | signoff-8, signoff-top-6 |
-| mutants | 26 of 30, 14 of 20 control | partition 96.7% (93.3% by the top's bench alone), 95.0% of control; top 26 of 30 (mutants run alone) | signoff-8, signoff-top-6 |
-| coverage | 90% lines and branches | partition 99.8% lines, 99.4% branches; top passes (signoff-top-5) | signoff-8, signoff-top-6 |
+| testbench runs | 12 of 12 | every run passes in RTL and on both netlists of each level (bench items 17 of 17 and 25 of 25, gate-level 24 of 24 and 24 of 24); the partition's own bench adds six runs, which pass | signoff-8, signoff-top-6 |
+| mutants | 26 of 30, 14 of 20 control | partition 96.7% (93.3% by the top's bench alone), 95.0% of control; top 86.7% (26 of 30), 90.0% of control (18 of 20) | signoff-8, signoff-top-6 |
+| coverage | 90% lines and branches | partition 99.8% lines, 99.4% branches; top 99.4% lines, 98.7% branches | signoff-8, signoff-top-6 |
 | partition cells | about 22,000 | 42,267 synthesized at CHANNELS = 16, 55,367 placed and routed | signoff-8, a612ba6 |
 | top's own cells | about 20,000 | 33,361 synthesized, 72,930 placed | route-23, measure-8, 4e78c68 |
 | partition utilization | 58% routed | 54.2% (die 164.16 x 142.56 um) | signoff-8, measure-8, a612ba6 |
@@ -44,10 +44,10 @@ measurements (`make measure`) measure-8 on both.
 | partition tree | 210 ps, skew 60 ps | 181.1 to 203.3 ps, skew 22.2 ps (SS), by the measure on the routed partition | measure-8, a612ba6 |
 | flat timing across the hierarchy, both modes | no miss | setup +2.1 ps (SS, functional, a chain input of partition 0), hold +11.1 ps (FF, functional), +1.8 ps (FF, shift) | measure-8, 4e78c68 |
 | line_clk insertion and skew | < 590 ps, 80 ps | 286.3 to 303.7 ps, skew 17.2 ps (SS) | measure-8, 4e78c68 |
-| static IR drop | 0.5% partition, 2.0% top | partition VDD 0.207%, VSS 0.236% at sign-off (0.241% and 0.252% by the measure); top not yet judged at sign-off, VDD 1.541%, VSS 1.844% by the measure | signoff-8, signoff-top-6, measure-8 |
+| static IR drop | 0.5% partition, 2.0% top | partition VDD 0.207%, VSS 0.236% at sign-off (0.241% and 0.252% by the measure); top VSS 1.78% (12.4 mV) and VDD 1.61% at sign-off, VDD 1.541%, VSS 1.844% by the measure | signoff-8, signoff-top-6, measure-8 |
 | SLVT share | 35% of cells or less | partition 3.5% (1,959 of 55,367), top 10.9% (7,952 of 72,930) | measure-8, 4e78c68 |
 | layers | M1-M6 partition, M1-M7 top, power M8-M9 | partition routed on M2-M6, top signals on M2-M7, straps on M8-M9 | signoff-8, signoff-top-6 |
-| DRC | 0 | partition 0 (51 windows of the deck); top not yet judged | signoff-8, signoff-top-6 |
+| DRC | 0 | partition 0 (51 windows of the deck); top 0 (574 of 2870 windows of the deck) | signoff-8, signoff-top-6 |
 
 ## State
 
@@ -59,7 +59,7 @@ of commit 673770b, each with a bench run that failed on the RTL before it.
 
 Both levels were built again from synthesis on a new machine after those mends: the partition as route-7, the top
 on it as route-23 with one repair round on sign-off's own parasitics (`make SAR_ECO=1 route-sar`, which `make
-signoff` runs). The partition is signed off (signoff-8, SIGNOFF PASS). The top's whole run signoff-top-6 was not finished at this commit.
+signoff` runs). Both levels are signed off at this build: the partition by signoff-8 and the top by signoff-top-6, each SIGNOFF PASS, with the top's levels check on signoff-8.
 
 Timing figures at the top are estimates, since the register file macro has a typical view only. `signoff/pending`
 holds no row. The project's own measurements (measure-8) pass every target.
