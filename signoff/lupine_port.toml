@@ -101,6 +101,12 @@ top = "lupine_port_tb"
 files = ["model/lupine_model_pkg.sv", "tb/lupine_port_tb.sv"]
 plusargs = ["+test=credit_load"]
 
+# line resets in each step of the slot under mostly empty answers, and no cell with another request's chunk
+[[extra_bench]]
+top = "lupine_port_tb"
+files = ["model/lupine_model_pkg.sv", "tb/lupine_port_tb.sv"]
+plusargs = ["+test=answer_reset"]
+
 # the top's register file, which the partition's bench simulates around it
 [[macro]]
 name = "fakeregfile_128x64"

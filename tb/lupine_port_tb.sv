@@ -36,6 +36,16 @@ module lupine_port_tb;
   localparam int TRAFFIC_CHANNEL = 3;
   localparam int TRAFFIC_PHASES = 5;
   localparam int TRAFFIC_CELLS = 3;
+  localparam realtime SLOT_PERIOD = 8 * CORE_HALF;
+  localparam longint ANSWER_CYCLE_LIMIT = 9000;
+  localparam int ANSWER_WARMUP = 100;
+  localparam int ANSWER_GAP = 20;
+  // A line negedge moves 108.6 ps further into the slot every three line cycles, so a negedge falls in each of these
+  // steps of the slot within some 40 line cycles.
+  localparam int ANSWER_RESETS = 32;
+  // the core side's last launch decision before its own clear comes up to 8 core cycles after the line reset falls,
+  // and its cell leaves 3 cycles later
+  localparam int RESET_WINDOW = 12;
 
   typedef struct packed {
     logic first;
@@ -53,6 +63,12 @@ module lupine_port_tb;
     logic [5:0] channel;
     logic [511:0] data;
   } chunk_t;
+
+  typedef struct packed {
+    logic empty;
+    logic [5:0] channel;
+    logic [511:0] data;
+  } answer_t;
 
   typedef struct packed {
     logic active;
@@ -176,6 +192,7 @@ module lupine_port_tb;
   );
 
   longint cycle = 0;
+  longint cycle_limit = CYCLE_LIMIT;
   int errors = 0;
   bit monitoring = 0;
   string test_name;
@@ -197,7 +214,8 @@ module lupine_port_tb;
   int line_beat = 0;
   chunk_t line_chunk;
 
-  // launch checks: 0 no cell may leave, 1 cells follow the table read at each request decision, 2 cells counted
+  // launch checks: 0 no cell may leave, 1 cells follow the table read at each request decision, 2 cells counted,
+  // 3 as 1 with each data cell the unlaunched chunk of a later request than the last
   int launch_mode = 0;
   bit data_required = 0;
   entry_t table_shadow [PHASE_COUNT];
@@ -221,11 +239,12 @@ module lupine_port_tb;
   int imp_new = 1;
   longint imp_ready_cycle = -1;
 
-  // framer: answers every request at once, in order
+  // framer: answers every request at once, in order, three in four with an empty flag when empties are on
   bit framer_on = 0;
-  chunk_t framer_queue [$];
+  bit framer_empties = 0;
+  answer_t framer_queue [$];
   chunk_t framer_chunks [$];
-  chunk_t framer_current;
+  answer_t framer_current;
   bit framer_busy = 0;
   int framer_index = 0;
   int framer_serial = 0;
@@ -233,6 +252,14 @@ module lupine_port_tb;
   bit line_quiet = 0;
   bit line_low_required = 0;
   bit flush_required = 0;
+
+  // data answers by serial: channel, and the slot that launched it or -1
+  int answer_channels [int];
+  longint answer_slots [int];
+  int answer_floor = 0;
+  longint line_fall_cycle = -1;
+  int line_resets = 0;
+  int window_cells = 0;
 
   // fabric neighbour: a credit back a few cycles after each cell, or none while it holds them
   bit fabric_returns = 0;
@@ -256,8 +283,8 @@ module lupine_port_tb;
     forever begin
       #(CORE_HALF);
       cycle++;
-      if (cycle > CYCLE_LIMIT) begin
-        fail($sformatf("watchdog: still running after %0d cycles", CYCLE_LIMIT));
+      if (cycle > cycle_limit) begin
+        fail($sformatf("watchdog: still running after %0d cycles", cycle_limit));
         $display("BENCH FAIL");
         $finish;
       end
@@ -277,6 +304,11 @@ module lupine_port_tb;
       #(LINE_HALF);
     end
   end
+
+  // one serial in four answered with a chunk, its residue moving every 16 serials so that chunks reach every row
+  function automatic bit answer_empty(int serial);
+    return ((serial ^ (serial >> 4)) & 3) != 0;
+  endfunction
 
   function automatic logic [127:0] beat_data(logic [15:0] slot, int beat, int serial);
     return {slot, 16'(beat), 32'hA5C3_0000 | 32'(serial), ~{16'd0, slot}, 32'(7 * beat + serial)};
@@ -375,11 +407,13 @@ module lupine_port_tb;
     lrx_flush_ack = lrx_flush === 1'b1;
     lrx_valid = 0;
     lrx_first = 0;
+    lrx_empty = 0;
     lrx_data = 128'h0;
     if (framer_on && lrx_flush === 1'b0) begin
       if (!framer_busy && framer_queue.size() > 0) begin
         framer_current = framer_queue.pop_front();
-        framer_busy = 1;
+        lrx_empty = framer_current.empty;
+        framer_busy = !framer_current.empty;
         framer_index = 0;
       end
       if (framer_busy) begin
@@ -395,17 +429,23 @@ module lupine_port_tb;
 
   // framer requests, and the line pins while a reset is held
   always @(posedge line_clk) begin
-    chunk_t chunk;
+    answer_t answer;
     if (lrx_flush === 1'b1) begin
       framer_queue.delete();
       framer_busy = 0;
     end
     else if (framer_on && lrx_req === 1'b1) begin
-      chunk.channel = lrx_req_chan;
-      chunk.data = chunk_data(SOURCE, int'(lrx_req_chan), framer_serial);
+      answer.empty = framer_empties && answer_empty(framer_serial);
+      answer.channel = lrx_req_chan;
+      answer.data = answer.empty ? '0 : chunk_data(SOURCE, int'(lrx_req_chan), framer_serial);
+      if (framer_empties && !answer.empty) begin
+        answer_channels[framer_serial] = int'(lrx_req_chan);
+        answer_slots[framer_serial] = -1;
+      end
       framer_serial++;
-      framer_queue.push_back(chunk);
-      framer_chunks.push_back(chunk);
+      framer_queue.push_back(answer);
+      if (!answer.empty)
+        framer_chunks.push_back('{channel: answer.channel, data: answer.data});
     end
     if (requests_forbidden && lrx_req !== 1'b0)
       fail($sformatf("lrx_req %b for channel %0d after the table was cleared and every answer launched", lrx_req,
@@ -484,6 +524,10 @@ module lupine_port_tb;
         fail($sformatf("%s: idle cell, expected the data cell of the entry read at the request decision, %s",
                        slot_text(cell_slot), entry_text(cell_entry)));
     end
+    else if (launch_mode == 3) begin
+      data_cells++;
+      answer_check(fields);
+    end
     else begin
       data_cells++;
       if (framer_chunks.size() == 0)
@@ -497,6 +541,35 @@ module lupine_port_tb;
           fail($sformatf("%s: data cell whose data is not the next answered chunk (channel %0d)", slot_text(cell_slot),
                          expected.channel));
       end
+    end
+  endfunction
+
+  // the chunk of a data cell is the data answer of a request for its channel, not launched before, in request order
+  function automatic void answer_check(header_fields_t fields);
+    int port;
+    int channel;
+    int serial;
+    if (!chunk_identify(cell_data, port, channel, serial) || port != SOURCE) begin
+      fail($sformatf("%s: data cell for channel %0d whose data is no chunk of the framer", slot_text(cell_slot),
+                     fields.channel));
+      return;
+    end
+    if (!answer_channels.exists(serial))
+      fail($sformatf("%s: data cell for channel %0d with the chunk of serial %0d of channel %0d, never answered with data",
+                     slot_text(cell_slot), fields.channel, serial, channel));
+    else if (answer_slots[serial] >= 0)
+      fail($sformatf("%s: data cell for channel %0d with the stale chunk of serial %0d of channel %0d, launched before in slot %0d",
+                     slot_text(cell_slot), fields.channel, serial, channel, answer_slots[serial]));
+    else if (serial < answer_floor)
+      fail($sformatf("%s: data cell for channel %0d with the stale chunk of serial %0d of channel %0d, never launched, below serial %0d, the first that may still launch",
+                     slot_text(cell_slot), fields.channel, serial, channel, answer_floor));
+    else if (channel != int'(fields.channel) || answer_channels[serial] != channel)
+      fail($sformatf("%s: data cell for channel %0d with the chunk of serial %0d, requested for channel %0d",
+                     slot_text(cell_slot), fields.channel, serial, answer_channels[serial]));
+    if (answer_channels.exists(serial)) begin
+      answer_slots[serial] = cell_slot;
+      if (serial + 1 > answer_floor)
+        answer_floor = serial + 1;
     end
   endfunction
 
@@ -558,6 +631,8 @@ module lupine_port_tb;
     if (ftx_valid === 1'b1 && ftx_first === 1'b1) begin
       cells_launched++;
       last_cell_cycle = seen;
+      if (line_fall_cycle >= 0 && seen >= line_fall_cycle && seen <= line_fall_cycle + RESET_WINDOW)
+        window_cells++;
       if (fabric_returns)
         credit_returns[seen + CREDIT_RETURN] = 1;
     end
@@ -568,7 +643,7 @@ module lupine_port_tb;
     frx_up_seen = frx_up;
     if (csr_ready === 1'b1 && imp_pending && imp_ready_cycle < 0)
       imp_ready_cycle = seen;
-    if (launch_mode == 1)
+    if (launch_mode == 1 || launch_mode == 3)
       launch_observe(seen);
   end
 
@@ -1030,6 +1105,22 @@ module lupine_port_tb;
       fail($sformatf("frx_up %b and lrx_flush %b 300 cycles after a reset", frx_up, lrx_flush));
   endtask
 
+  // line outputs low and the flush requested from HOLD_BOUND line cycles on
+  task automatic line_reset_checked();
+    line_rst_n = 0;
+    line_fall_cycle = cycle;
+    line_resets++;
+    repeat (HOLD_BOUND)
+      @(negedge line_clk);
+    line_low_required = 1;
+    flush_required = 1;
+    repeat (RESET_HOLD - HOLD_BOUND)
+      @(negedge line_clk);
+    line_rst_n = 1;
+    line_low_required = 0;
+    flush_required = 0;
+  endtask
+
   // A core reset, then a line reset, each after the table was cleared, every answer launched, every chunk played
   // and the port idle for some hundreds of cycles. No request is legitimate from then on, and no ltx beat.
   task automatic test_reset_quiet();
@@ -1052,16 +1143,7 @@ module lupine_port_tb;
     repeat (400)
       @(negedge core_clk);
     @(negedge line_clk);
-    line_rst_n = 0;
-    repeat (HOLD_BOUND)
-      @(negedge line_clk);
-    line_low_required = 1;
-    flush_required = 1;
-    repeat (RESET_HOLD - HOLD_BOUND)
-      @(negedge line_clk);
-    line_rst_n = 1;
-    line_low_required = 0;
-    flush_required = 0;
+    line_reset_checked();
     links_wait();
     repeat (200)
       @(negedge core_clk);
@@ -1271,6 +1353,49 @@ module lupine_port_tb;
     finish_checks();
   endtask
 
+  // the first line negedge whose time into the slot lies in the given step of ANSWER_RESETS steps
+  task automatic line_edge_in_step(realtime slot_time, int step);
+    realtime into;
+    forever begin
+      @(negedge line_clk);
+      into = $realtime - slot_time;
+      into = into - SLOT_PERIOD * $floor(into / SLOT_PERIOD);
+      if (into >= step * SLOT_PERIOD / ANSWER_RESETS && into < (step + 1) * SLOT_PERIOD / ANSWER_RESETS)
+        break;
+    end
+  endtask
+
+  // Every phase active and three answers in four empty, so answer rows wait about ten slots for their launch. A line
+  // reset falls in each step of the slot while rows are visible, and no cell may carry a chunk but its own answer.
+  task automatic test_answer_reset();
+    realtime slot_time;
+    bring_up(DELAY);
+    cycle_limit = ANSWER_CYCLE_LIMIT;
+    framer_on = 1;
+    framer_empties = 1;
+    fabric_returns = 1;
+    launch_mode = 3;
+    table_fill();
+    wait_until(slot_start(int'(slot_now()) + ANSWER_WARMUP));
+    slot_time = $realtime;
+    for (int step = 0; step < ANSWER_RESETS; step++) begin
+      wait_until(slot_start(int'(slot_now()) + ANSWER_GAP));
+      line_edge_in_step(slot_time, step);
+      line_reset_checked();
+      // both sides have cleared the answers of every earlier request by the time the reset ends
+      answer_floor = framer_serial;
+      links_wait();
+    end
+    wait_until(slot_start(int'(slot_now()) + 2 * LOOKAHEAD));
+    $display("[%0t] %0d line resets, %0d cells within %0d cycles of their fall, %0d data cells, %0d idle cells", $time,
+             line_resets, window_cells, RESET_WINDOW, data_cells, idle_cells);
+    if (window_cells == 0)
+      fail($sformatf("no cell left within %0d cycles of a line reset", RESET_WINDOW));
+    if (data_cells == 0 || idle_cells == 0)
+      fail($sformatf("%0d data cells and %0d idle cells, expected both", data_cells, idle_cells));
+    finish_checks();
+  endtask
+
   initial begin
     core_rst_n = 0;
     line_rst_n = 0;
@@ -1307,6 +1432,7 @@ module lupine_port_tb;
       "reset_quiet": test_reset_quiet();
       "link_restart": test_link_restart();
       "credit_load": test_credit_load();
+      "answer_reset": test_answer_reset();
       default: fail({"unknown test ", test_name});
     endcase
     if (errors == 0)
