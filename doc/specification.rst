@@ -611,8 +611,11 @@ Port p has three asynchronous FIFOs (request, answer and egress). Their line sid
 synchronized ``line_rst_n`` or the port's core reset, synchronized into line_clk, is low. Their core sides are in
 reset while the port's core reset or the line reset, synchronized into core_clk, is low. A reset of either domain
 thus clears both sides of all three FIFOs, and with the 16-cycle minimum each side enters reset before the other
-leaves it. Each side stops at once, but the pointers and counts that cross return to 0 only once the other side
-is known to be in reset, so that neither side reads a cleared pointer as new entries. The two sides leave reset at different times. The line side keeps a ready level low until its framer
+leaves it. Each side stops at once and writes nothing more into the FIFO, but the pointers and counts that cross,
+and every other value that one side writes and the other reads (the empty flags of the answer FIFO's entries),
+return to 0 only once the other side is known to be in reset. Neither side thus reads a cleared pointer as new
+entries, and the core side launches the entries that it already sees with the empty flags that the line side
+wrote. The two sides leave reset at different times. The line side keeps a ready level low until its framer
 flush ends. The core side issues no request until it has seen that level, through a synchronizer, low and then
 high after its own reset, because right after a core reset alone the synchronized level may still show the old
 high value. Chunks played after the core side of the egress FIFO leaves reset are pushed and reach the framer,

@@ -80,10 +80,12 @@ module ingress_answer_buffer #(
     end
   end
 
+  // The empty flags are read on the core side like the pointers, so they follow the pointers' clear: a visible row
+  // keeps its flag until the core side is known to be clear, and no flag is written while the line side is in reset
   always_ff @(posedge line_clk) begin
-    if (!line_clear_n) begin
+    if (!line_pointer_clear_n) begin
       row_empty <= '0;
-    end else if (commit) begin
+    end else if (commit && line_clear_n) begin
       row_empty[write_pointer[ROWS_LOG2-1:0]] <= commit_empty;
     end
   end
