@@ -92,3 +92,10 @@ Changes after the freeze
        (a status read with neither busy nor active) and resets (a framer request after a quiet port's removal).
      - the same runs, both benches and the partition's extra benches (sign-off's bench, coverage and mutants
        checks), and a whole sign-off run of each level on the new layouts
+   * - The answer FIFO's empty flags return to 0 on the line side's pointer clear, with the pointers, and none is
+       written while the line side is in reset.
+     - A failing test: the partition's run answer_reset, in which a line reset under empty answers sent a data cell
+       in an empty answer's slot that carried the four beats of an older chunk (four of 32 resets on the RTL
+       before the change).
+     - the same run, both benches and the partition's extra benches (sign-off's bench, coverage and mutants checks),
+       and a whole sign-off run of each level on the new layouts

@@ -544,3 +544,27 @@ routed the 388 nets it touched again with no DRC. On that layout sign-off's slac
 and clocks checks passed, and the flow's own report gives setup +6.4 ps (SS) and hold +16.3 ps (FF). The die is
 699.84 x 406.08 um (1.72:1), 8.64 um taller than route-20's, since the partition's outline grew to 164.16 x 142.56
 um with its cells.
+
+Partition route-8, top route-24: the answer FIFO's empty flags
+--------------------------------------------------------------
+
+The RTL of commit 0beb3da clears the answer FIFO's empty flags on the line side's pointer clear. Both levels were
+built again from synthesis at commit 6a1a791, at 8 threads.
+Synthesis gave 42,264 cells in the partition and 33,361 at the top.
+
+route-8, the partition, took 6 minutes from synthesis to its views: setup +43.3 ps (SS) and hold +10.4 ps (FF) by
+the flow, 1 track over the adjusted capacity after global route, no DRC and no antenna fault, 12,272 um2 of cells
+at 54%. Sign-off's slack, electrical and clocks checks, run alone in their own folder, passed (setup +54.7 ps, hold
++10.1 ps).
+
+route-24, the top on route-8's views, took 8 minutes: setup +2.0 ps (SS) and hold +15.6 ps (FF) by the flow,
+3,539 tracks over the adjusted capacity on 3,493 gcell edges after global route, no DRC, 202,865 um2 of cells at
+71%. Sign-off's slack check alone (``--only slack``, in ``build/signoff/lupine_sar``) passed 36 of 36 with setup
++4.1 ps and hold +15.4 ps. The repair round on those parasitics (``make SAR_ECO=1 route-sar``) added 3 buffers for
+setup and 72 for hold, routed the 222 nets it touched again with no DRC, and took 3 minutes; the flow's report then
+gives setup +2.2 ps (SS) and hold +15.6 ps (FF).
+
+The partition's own repair round on sign-off's parasitics (``make PORT_ECO=1 route-port``,
+``flow/lupine_port/eco.tcl``) is not part of route-8, which met timing without it. It was run at commit 6a1a791 on
+a copy of route-8 in a folder of its own, with the parasitics of signoff-9: it ran to its end in 1 minute at 3
+threads, with setup +45.9 ps (SS) and hold +10.1 ps (FF) and no DRC, and its layout was not used.

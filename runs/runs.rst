@@ -567,3 +567,48 @@ figures use propagated clocks and extracted parasitics.
      - 0 (sign-off deck, 574 windows)
      - 72,930 cells, 71.4%, die 284,191 um2
      - signoff
+   * - route-8
+     - lupine_port
+     - routed, answer FIFO empty flags on the pointer clear; sign-off's slack, electrical and clocks pass
+     - 6a1a791
+     - +43.3 (flow)
+     - 0
+     - +10.4 (flow, FF)
+     - 1 track over the adjusted capacity
+     - 0 (router)
+     - 12,272 um2 of cells, 54%, 42,264 cells synthesized
+     - routing
+   * - route-24
+     - lupine_sar
+     - routed on route-8's views, with one repair round on sign-off's parasitics
+     - 6a1a791
+     - +2.2 (flow); +4.1 (sign-off, before the repair round)
+     - 0
+     - +15.6 (flow, FF)
+     - 3,539 tracks over the adjusted capacity on 3,493 gcell edges
+     - 0 (router)
+     - 202,865 um2 of cells, 71%, 33,361 cells synthesized
+     - routing
+   * - signoff-9
+     - lupine_port
+     - whole sign-off run on route-8, both modes, every corner: SIGNOFF FAIL, power and ir stopped on the workload
+       build's time-out
+     - 6a1a791
+     - +54.7 (sign-off)
+     - 0
+     - +10.1 (sign-off, FF)
+     - 1 track over the adjusted capacity (global route)
+     - 0 (sign-off deck, 51 windows)
+     - 12,196 um2 of cells, die 23,403 um2
+     - signoff
+   * - signoff-top-7
+     - lupine_sar
+     - whole sign-off run on route-24 after its repair round: SIGNOFF FAIL on levels alone (signoff-9's verdict)
+     - 6a1a791
+     - +4.2 (sign-off, estimate)
+     - 0
+     - +15.4 (sign-off, FF, estimate)
+     - 3,539 tracks over the adjusted capacity on 3,493 gcell edges (global route)
+     - 0 (sign-off deck, 574 windows)
+     - 33,337 cells synthesized, die 284,191 um2
+     - signoff
