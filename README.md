@@ -90,16 +90,14 @@ Known weaknesses, not yet mended:
   measure-9). The partition is therefore not signed off on route-8.
 - B = 6 covers the loop from an answer to the next request with under one line cycle to spare (the specification,
   Outstanding bound B). A framer that answers later than its contract lowers the port below 104.7 Gb/s.
-- The partition's run reset_quiet passes on the RTL before commit 673770b as well: at the partition's pins the
-  reset reached the line side first at every offset tried. The top's resets run fails on that RTL. The pointer
-  clears of the answer buffer and the framer error count (line to core) follow the same rule as the request and
-  egress FIFOs, but no run was seen to fail without them.
-- The partition's run answer_reset fails on the RTL before commit 0beb3da in 4 of its 32 line resets, and passes
-  after it. A line reset at a random point of the slot sent a stale chunk only about once in eight (19 of 160 in a
-  longer trial), so the run places its resets at 32 points across the slot, on the bench's fixed clock periods. Its
-  count of cells that leave within 12 cycles of a reset shows that cells leave in that window, not that an empty
-  answer's row was launched in it. Idle cells are not matched to the empty or lost answers behind them, the TX_IDLE,
-  TX_CHUNKS and SKIPPED counters are not read, and an empty flag in the cycle of a beat 0 is not tried there.
+- At the partition's pins a reset reaches the line side first at every offset tried, so the partition's run
+  reset_quiet does not show the order of the crossing clears; the top's resets run does. No run depends on the
+  pointer clears of the answer buffer and the framer error count (line to core), which follow the same rule as
+  those of the request and egress FIFOs.
+- The partition's run answer_reset places its line resets at 32 points of the slot, on the bench's fixed clock
+  periods. Its count of cells that leave within 12 cycles of a reset shows that cells leave in that window, not that
+  an empty answer's row was launched in it. Idle cells are not matched to the empty or lost answers behind them,
+  the TX_IDLE, TX_CHUNKS and SKIPPED counters are not read, and an empty flag in the cycle of a beat 0 is not tried.
 - At a port's removal, the cycle in which PORT_STATUS would show busy and active together cannot be sampled over
   AXI4-Lite, so the provision run checks that half of the rule only as far as reads reach.
 - The decision table clears a row at its launch, which no later read can observe, since the request decision writes
@@ -107,8 +105,8 @@ Known weaknesses, not yet mended:
 - Launch slots s0 to s0 + LA after the first alignment launch no cell, as the specification states, so the far end
   finds those active phases empty.
 - The interface's bound of 20 cycles from an event to its count in a channel counter is not checked by the bench.
-- The flow's extraction of the top passed a scan input path that sign-off's extraction missed by 5.8 ps (route-23);
-  the repair round on sign-off's parasitics closes such a gap, and `make signoff` runs it.
+- The flow's extraction of the top can read a path a few ps better than sign-off's extraction (5.8 ps on a scan
+  input path, route-23); the repair round on sign-off's parasitics closes such a gap, and `make signoff` runs it.
 - The partition's flow extracts without via resistance, so its timing views are slightly optimistic against
   sign-off's extraction (the top's flow sets the platform's via resistances before it extracts).
 - The partitions' views are written in the functional mode and clock the line registers from the line clock pins,
@@ -122,13 +120,12 @@ Known weaknesses, not yet mended:
   estimate does not show; with the band level with the partitions, the window's end keeps 14.0 ps of margin (546.0
   ps at SS, measure-9).
 - The flat chain inputs keep 3.2 ps against the one core period that the top's constraints set on them (measure-9,
-  the lockup latch behind partition 5 into partition 4's chain), where measure-7 missed it by 84.6 ps on route-20;
-  what moved them was not analysed.
+  the lockup latch behind partition 5 into partition 4's chain). What sets that margin has not been analysed, so a
+  new layout may lose it; the flat timing of `make measure` is the check that shows it.
 - `make signoff` has not been run end to end in one command. Its parts were run from the committed files one by one:
   synthesis, both layouts, the top's repair round, both whole runs and the project's measurements.
 - The post-route trunk has no balancing step of its own: the ECO stage pads the top's regions to the partitions'
-  mean, but not the partitions' branches against each other (18.2 ps of spread at SS on route-24, measure-9; 41.0 ps
-  on route-19's larger floorplan).
+  mean, but not the partitions' branches against each other (18.2 ps of spread at SS on route-24, measure-9).
 - The partition's own sign-off run reads its workload from the top's bench, so any change to the top's RTL or bench
   makes a passed partition run stale for the top's levels check; each such change costs a whole run of both levels.
 - The top's constraints source the sign-off command's own SDC helper (`/opt/signoff/sdc.tcl`), so the hand-off
