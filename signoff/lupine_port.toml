@@ -1,9 +1,11 @@
 include = "signoff/lupine_port.limits.toml"
 design = "designs/lupine_port.json"
 
-# The workload runs on eight copies of the final netlist of 52,000 cells in the top's bench, which took over the
-# standard 40 minutes.
-patience = 3
+# The workload runs on eight copies of the final netlist of 55,000 cells in the top's bench. Verilator's conversion
+# of that bench is single-threaded and grows faster than the copies: 68 minutes for the gatesim build of route-8,
+# and one copy converts 1.8 times slower with the power check's toggle samplers than without, so the power
+# workload's build needs about two hours alone and ran past 180 minutes (patience 3) in a loaded whole run.
+patience = 5
 
 [files]
 synth = "build/syn/lupine_port/lupine_port.v"
