@@ -2,9 +2,10 @@ include = "signoff/lupine_port.limits.toml"
 design = "designs/lupine_port.json"
 
 # The workload runs on eight copies of the final netlist of 55,000 cells in the top's bench. Verilator's conversion
-# of that bench is single-threaded and grows faster than the copies: 68 minutes for the gatesim build of route-8,
-# and one copy converts 1.8 times slower with the power check's toggle samplers than without, so the power
-# workload's build needs about two hours alone and ran past 180 minutes (patience 3) in a loaded whole run.
+# of that bench is single-threaded and grows faster than the copies: in signoff-10 gatesim's build took 4,420 s on
+# the final netlist and 264 s on the synthesized one, and the power check's build, with its toggle samplers, 12,447 s
+# (3 h 27 min). The same build with one copy of the final netlist and seven of the RTL takes 190 s, with two 776 s.
+# Patience 5 gives it 300 minutes.
 patience = 5
 
 [files]
