@@ -612,3 +612,25 @@ figures use propagated clocks and extracted parasitics.
      - 0 (sign-off deck, 574 windows)
      - 33,337 cells synthesized, die 284,191 um2
      - signoff
+   * - signoff-10
+     - lupine_port
+     - whole sign-off run on route-8, both modes, every corner, patience 5: SIGNOFF PASS
+     - 6a1a791 (configuration b16c542)
+     - +54.7 (sign-off)
+     - 0
+     - +10.1 (sign-off, FF)
+     - 1 track over the adjusted capacity (global route)
+     - 0 (sign-off deck, 51 windows)
+     - 12,196 um2 of cells, die 23,403 um2
+     - signoff
+   * - signoff-top-8
+     - lupine_sar
+     - whole sign-off run on route-24 after its repair round, reading signoff-10: SIGNOFF PASS
+     - 6a1a791 (configuration 10928db)
+     - +4.2 (sign-off, estimate)
+     - 0
+     - +15.4 (sign-off, FF, estimate)
+     - 3,539 tracks over the adjusted capacity on 3,493 gcell edges (global route)
+     - 0 (sign-off deck, 574 windows)
+     - 33,337 cells synthesized, die 284,191 um2
+     - signoff

@@ -8,6 +8,7 @@ lupine_port,exceptions,11
 lupine_port,hold_slack_ns,0.010129
 lupine_port,max_delays_ns,12.1103
 lupine_port,period_ns,0.8889
+lupine_port,power_mw,13.4065
 lupine_port,setup_slack_ns,0.054744
 lupine_port,synth_cells,42264
 lupine_port,timed_endpoints,118914
@@ -21,7 +22,7 @@ lupine_sar,exceptions,15
 lupine_sar,hold_slack_ns,0.01536
 lupine_sar,max_delays_ns,13.8881
 lupine_sar,period_ns,0.8889
-lupine_sar,power_mw,128.435
+lupine_sar,power_mw,235.688
 lupine_sar,setup_slack_ns,0.004201
 lupine_sar,synth_cells,33337
 lupine_sar,timed_endpoints,92002
