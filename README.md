@@ -16,23 +16,23 @@ The specification, the interface, the design review and the integration notes ar
 Figures that rest on the register file macro's typical-only timing model (every top-level timing figure) are
 estimates. Every figure names its run (see `runs/runs.rst`, `runs/routing.rst` and `runs/signoff.rst`) and the
 commit it came from. Slack is at the slow corner (SS) in the functional mode unless stated, with 5% OCV. The
-latest full build is at commit 6a1a791: the partition's layout route-8 with its whole run signoff-9, the top's
-layout route-24 with its sign-off repair round and its whole run signoff-top-7, and the project's own
-measurements (`make measure`) measure-9 on both.
+latest full build is at commit 6a1a791: the partition's layout route-8 with its whole run signoff-10, the top's
+layout route-24 with its sign-off repair round and its whole run signoff-top-8, and the project's own
+measurements (`make measure`) measure-9 on both. Both whole runs are SIGNOFF PASS.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, power and ir stopped when the command's workload build ran past its 180 minutes (pending rows, `tool:`) | signoff-9, 6a1a791 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, levels fails on signoff-9's verdict (pending row) | signoff-top-7, 6a1a791 |
-| core clock, partition | 888.9 ps | setup +54.7 ps | signoff-9, 6a1a791 |
-| hold, partition | 0 ps | +10.1 ps (FF, both modes) | signoff-9, 6a1a791 |
-| core clock, top | 888.9 ps | setup +4.2 ps (estimate) | signoff-top-7, 6a1a791 |
-| hold, top | 0 ps | +15.4 ps (FF), both modes (estimate) | signoff-top-7, 6a1a791 |
-| port throughput (lowest port, either direction) | >= 104.7 Gb/s | 104.81 Gb/s with every framer answering at the latest cycle its contract allows, no chunk lost, no AIS | signoff-top-7, signoff-9, 6a1a791 |
-| testbench runs | 12 of 12 | every run passes in RTL and on both netlists of each level (bench items 17 of 17 and 25 of 25, gate-level 24 of 24 and 24 of 24); the partition's own bench adds seven runs, which pass | signoff-9, signoff-top-7 |
-| mutants | 26 of 30, 14 of 20 control | partition 96.7% (93.3% by the top's bench alone), 95.0% of control; top 86.7% (26 of 30), 90.0% of control (18 of 20) | signoff-9, signoff-top-7 |
-| coverage | 90% lines and branches | partition 99.8% lines, 99.4% branches; top 99.4% lines, 98.7% branches | signoff-9, signoff-top-7 |
-| partition cells | about 22,000 | 42,264 synthesized at CHANNELS = 16, 54,507 placed and routed | signoff-9, measure-9, 6a1a791 |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff-10, 6a1a791 (configuration b16c542) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, levels on signoff-10 | signoff-top-8, 6a1a791 (configuration 10928db) |
+| core clock, partition | 888.9 ps | setup +54.7 ps | signoff-10, 6a1a791 |
+| hold, partition | 0 ps | +10.1 ps (FF, both modes) | signoff-10, 6a1a791 |
+| core clock, top | 888.9 ps | setup +4.2 ps (estimate) | signoff-top-8, 6a1a791 |
+| hold, top | 0 ps | +15.4 ps (FF), both modes (estimate) | signoff-top-8, 6a1a791 |
+| port throughput (lowest port, either direction) | >= 104.7 Gb/s | 104.81 Gb/s with every framer answering at the latest cycle its contract allows, no chunk lost, no AIS | signoff-top-8, signoff-10, 6a1a791 |
+| testbench runs | 12 of 12 | every run passes in RTL and on both netlists of each level (bench items 17 of 17 and 25 of 25, gate-level 24 of 24 and 24 of 24); the partition's own bench adds seven runs, which pass | signoff-10, signoff-top-8 |
+| mutants | 26 of 30, 14 of 20 control | partition 96.7% (93.3% by the top's bench alone), 95.0% of control; top 86.7% (26 of 30), 90.0% of control (18 of 20) | signoff-10, signoff-top-8 |
+| coverage | 90% lines and branches | partition 99.8% lines, 99.4% branches; top 99.4% lines, 98.7% branches | signoff-10, signoff-top-8 |
+| partition cells | about 22,000 | 42,264 synthesized at CHANNELS = 16, 54,507 placed and routed | signoff-10, measure-9, 6a1a791 |
 | top's own cells | about 20,000 | 33,361 synthesized, 75,095 placed by the measure's count | route-24, measure-9, 6a1a791 |
 | partition utilization | 58% routed | 54.0% (die 164.16 x 142.56 um) | measure-9, 6a1a791 |
 | channels between partitions | 12 um or less | 10.37 um at most | measure-9, 6a1a791 |
@@ -44,10 +44,10 @@ measurements (`make measure`) measure-9 on both.
 | partition tree | 210 ps, skew 60 ps | 176.2 to 195.9 ps, skew 19.7 ps (SS), by the measure on the routed partition | measure-9, 6a1a791 |
 | flat timing across the hierarchy, both modes | no miss | setup +3.2 ps (SS, functional, a chain input of partition 4), hold +10.4 ps (FF, both modes) | measure-9, 6a1a791 |
 | line_clk insertion and skew | < 590 ps, 80 ps | 272.4 to 288.7 ps, skew 15.9 ps (SS) | measure-9, 6a1a791 |
-| static IR drop | 0.5% partition, 2.0% top | partition not judged at sign-off (pending), VDD 0.305% and VSS 0.267% by the measure; top VSS 1.78% (12.5 mV) and VDD 1.61% at sign-off (estimate), VDD 1.506%, VSS 1.801% by the measure | signoff-9, signoff-top-7, measure-9, 6a1a791 |
+| static IR drop | 0.5% partition, 2.0% top | partition VDD 0.253%, VSS 0.220% at sign-off; top VSS 1.79% (12.5 mV) and VDD 1.62% at sign-off with each partition at 13.41 mW (estimate); by the measure, partition VDD 0.305%, VSS 0.267%, top VDD 1.506%, VSS 1.801% | signoff-10, signoff-top-8, measure-9, 6a1a791 |
 | SLVT share | 35% of cells or less | partition 3.8% (2,097 of 54,507), top 12.1% (9,116 of 75,095) | measure-9, 6a1a791 |
-| layers | M1-M6 partition, M1-M7 top, power M8-M9 | partition routed on M2-M6, top signals on M2-M7, straps on M8-M9 | signoff-9, signoff-top-7 |
-| DRC | 0 | partition 0 (51 windows of the deck); top 0 (574 of 2870 windows of the deck) | signoff-9, signoff-top-7 |
+| layers | M1-M6 partition, M1-M7 top, power M8-M9 | partition routed on M2-M6, top signals on M2-M7, straps on M8-M9 | signoff-10, signoff-top-8 |
+| DRC | 0 | partition 0 (51 windows of the deck); top 0 (574 of 2870 windows of the deck) | signoff-10, signoff-top-8 |
 
 ## State
 
@@ -61,14 +61,11 @@ and status mends of commit 673770b; and the answer FIFO's empty flags, which fol
 The layouts are the partition's route-8 and the top's route-24 on route-8's views, built from synthesis at commit
 6a1a791, the top with one repair round on sign-off's own parasitics (`make SAR_ECO=1 route-sar`, which `make
 signoff` runs). The partition's repair round (`make PORT_ECO=1 route-port`) is not needed by route-8; it runs at
-commit 6a1a791 (`runs/routing.rst`). Neither level is signed off at this build. The
-partition's whole run signoff-9 passed 24 checks, and its power and ir checks reached no verdict, since the
-command's build of their workload ran past its 180 minutes (`tool:` rows in `signoff/pending`, with the project's
-measure in their place). The top's whole run signoff-top-7 passed 28 checks and fails levels on signoff-9's
-verdict alone (a pending row).
+commit 6a1a791 (`runs/routing.rst`). Both levels are signed off at this build: the partition by its whole run
+signoff-10 and the top by signoff-top-8, whose levels check read signoff-10's report. `signoff/pending` is empty.
 
-Timing figures at the top are estimates, since the register file macro has a typical view only. `signoff/pending`
-holds those three rows. The project's own measurements (measure-9) pass every target.
+Timing, power and IR figures at the top are estimates, since the register file macro has a typical view only. The
+project's own measurements (measure-9) pass every target.
 
 Decided in the runs: the partitions' `scan_clk` pins hang on their regional gates, with their `core_clk` pins.
 Fed from the `scan_clk` port over a trunk of their own, the partitions' core to line paths and their line to core
@@ -82,12 +79,10 @@ partitions' mean insertion, since the partitions' trees and the trunk leave them
 
 Known weaknesses, not yet mended:
 
-- The partition's power and ir checks did not run to a verdict in signoff-9: the command's build of its power
-  workload (Verilator, the top's bench with eight copies of route-8's netlist and the command's toggle samplers) had
-  not finished after its 180 minutes, where gatesim's build of the same netlist took 70 minutes and signoff-8's
-  power check passed on route-7 within 90 minutes. Both rows stand in `signoff/pending` as `tool:` rows, and the
-  project's measure stands in (29.84 mW at typical with input activity 0.2, static drop 0.305% and 0.267%,
-  measure-9). The partition is therefore not signed off on route-8.
+- A whole run of the partition takes about four hours, most of it the power check's Verilator conversion of its
+  workload, the top's bench with eight copies of the final netlist and the command's toggle samplers (12,447 s in
+  signoff-10, under the 300 minutes of patience 5). One copy of the final netlist in that bench converts in 190 s and
+  two in 776 s; what makes the conversion grow so fast was not found.
 - B = 6 covers the loop from an answer to the next request with under one line cycle to spare (the specification,
   Outstanding bound B). A framer that answers later than its contract lowers the port below 104.7 Gb/s.
 - At the partition's pins a reset reaches the line side first at every offset tried, so the partition's run
